@@ -1,0 +1,52 @@
+# Catboat-RTMR build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+JOBS ?= 4
+
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: help cases cases-check model-test lint bench mutants latency ci clean
+
+help:
+	@echo "make model-test   reference model self-checks"
+	@echo "make cases        regenerate tests/cases from the model"
+	@echo "make lint         Verilator lint of the RTL"
+	@echo "make bench        sign-off checks lock, design and bench"
+	@echo "make latency      worst correction latency over the full-rate run"
+	@echo "make place        flow through detailed placement"
+	@echo "make ci           everything that CI runs"
+
+# Reference model
+model-test:
+	$(PYTHON) model/rtmr_model.py --selftest
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -x README.rst tests/cases build/cases
+	@echo "cases-check: committed cases equal the generated ones"
+
+# RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module rtmr \
+	  $(RTL) sim/fakeregfile_128x64.v $(STDCELL)
+
+# Testbench and function checks
+bench:
+	signoff run signoff/rtmr.toml --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run signoff/rtmr.toml --only mutants --out build/signoff-mutants
+
+latency:
+	$(PYTHON) scripts/corr_latency.py
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,182 @@
+Catboat-RTMR design review
+==========================
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading later
+added the cases R-1 to R-6. Each row gives the failing case, its severity,
+the fix made (or the reason for none) and the test or run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 40 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Block k's corrections are read out until cycle 36 while the solver
+       writes block k+1's locator from cycle 18. With one register set, an
+       error in words 13 to 15 of block k is corrected with block k+1's
+       polynomials and leaves with fresh check symbols.
+     - The syndrome snapshot, locators, evaluator terms and root masks are
+       kept in two banks, selected by a bank bit that travels with the
+       block.
+     - Bench run ``dr1``: errors in words 13 to 15 of block k, block k+1
+       clean or damaged differently, at 16-cycle and line-rate spacing.
+   * - DR-2
+     - high
+     - With no idle words on the line nothing can be deleted, so a far end
+       100 ppm fast overflows the eight-block buffer in about 2 ms.
+     - The line carries idle words between blocks. Block align drops them
+       and the gearbox inserts them (see R-1 for the final rule).
+     - Bench run ``ppm``: far end at +5,600 and -5,600 ppm and with
+       spread spectrum, long enough to overflow the buffer without
+       deletion.
+   * - DR-3
+     - medium
+     - Releasing a group's lanes in one cycle does not put block k in the
+       same transmit word slot when the lanes' ready patterns differ.
+     - Group control starts block k on every lane of a group at the same
+       transmit word count, with idle words up to it.
+     - Bench run ``skew``: one lane's ready pattern offset by one cycle.
+   * - DR-4
+     - medium
+     - Two solvers do not halve the solver time if the loop takes two
+       stages.
+     - Each solver retires one iteration per cycle. The latency is stated
+       for the chosen setting.
+     - The correction latency script.
+   * - DR-5
+     - medium
+     - 15 chains against 16 scan port pairs leave a floating pair.
+     - 11 chains in ``core_clk``, 16 in all.
+     - The floorplan and scan check in CI.
+   * - DR-6
+     - high
+     - A lane map change flushed the deskew buffers but not the FEC
+       pipeline, so a stale ALIGN paired a group's lanes 64 blocks apart.
+     - Losing lock, for any reason, flushes the lane's FEC pipeline and
+       correction buffer in the same cycle as its deskew buffer. This
+       replaces the epoch bit of the plan (see R-6). An ALIGN block held
+       while all slots fill behind it is dropped and the group hunts again.
+     - Bench run ``lanemap``: a lane map write with an ALIGN block in
+       flight on one lane of a skewed group.
+   * - DR-7
+     - medium
+     - ``axi_clk`` is ``core_clk``/2, so the core domain saw each request
+       for two cycles. A clear was applied twice and a log pop lost an
+       entry.
+     - ``rtmr_regs`` follows the ``axi_clk`` phase and applies each access
+       in one core cycle. Core events are held until the next ``axi_clk``
+       edge.
+     - Bench run ``regs``: a clear on the cycle of an increment, log pops
+       under traffic, reads in the first cycle after each reset.
+   * - DR-8
+     - medium
+     - In shift mode all six clock ports carry one clock, so receive FIFO
+       crossings become timed paths that need hold buffers.
+     - The six trees are balanced to a common insertion within 30 ps. The
+       shift constraints cut functional paths between domains, because
+       ``scan_en`` selects SI on every flip-flop.
+     - Sign-off timing in shift mode.
+   * - DR-9
+     - high
+     - In functional mode the scan ports had the north-edge budget against
+       ``core_clk`` chain ends and failed setup by up to 155 ps.
+     - Each ``scan_in`` and ``scan_out`` is ANDed with ``scan_en``, so case
+       analysis removes them in functional mode.
+     - Sign-off timing in functional mode at SS.
+   * - DR-10
+     - medium
+     - Register skew of 60 ps plus SRAM pins 40 ps early gave 100 ps in
+       ``core_clk``, over the 80 ps cap.
+     - Register skew at most 50 ps, SRAM pins at most 25 ps early, 75 ps
+       over all sinks.
+     - The insertion delay and skew script.
+   * - DR-11
+     - medium
+     - The size limit plans 100,000 cells, so the check allows 150,000
+       against about 50,000.
+     - None. The 50,000 is an estimate. The cell count is reported against
+       it and ``SOLVERS_PER_LANE`` is set to come nearest it.
+     - The cell count at the first synthesis.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 40 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - high
+     - The input could carry 14 blocks per 169 words, but the gearbox must
+       send an idle word after at most 13 blocks, so the output carried
+       fewer blocks per word than the input. With the receive clock
+       5,600 ppm fast the surplus was one block in 165, and the buffer
+       overflowed within about 1,320 blocks.
+     - The link source must send at least two idle words after at most 13
+       blocks, and the gearbox at least one. The block can then delete one
+       word in 158, which covers 6,300 ppm.
+     - Bench run ``ppm``.
+   * - R-2
+     - high
+     - One trit error in a START symbol hid the block, since block align
+       found blocks by START only. The lane then ran one block behind its
+       group with valid check symbols and CRC.
+     - Once locked, a boundary word is idle only if five or more of its
+       symbols are IDLE, and otherwise starts a block. A damaged symbol 0 is
+       taken as ALIGN on the 64th block after the last ALIGN. Four
+       mismatches in a row drop lock.
+     - Bench run ``linefault``: a trit error in the START symbol of a
+       locked lane.
+   * - R-3
+     - medium
+     - Outputs were held to 30 ps after the block's own mean register clock,
+       but the PHY captures on a tree of 350 ps. With registers at 250 ps an
+       output may change 70 ps after its clock and still miss hold at the
+       PHY by 60 ps.
+     - The functional constraints also time the east and north ports
+       against an outside clock with the neighbours' 350 ps insertion, at
+       every corner, beside the locked budgets.
+     - Sign-off timing in functional mode.
+   * - R-4
+     - high
+     - A reset that asserts asynchronously reaches some D inputs before a
+       clock edge and others after it, so an AXI reset could corrupt a
+       lane map write on its way to the core.
+     - ``rtmr_reset_sync`` samples the reset port through two flip-flops
+       and two more, so that both edges of every domain reset are
+       synchronous and timed.
+     - Bench run ``resets``: each reset alone in mid-traffic.
+   * - R-5
+     - high
+     - Transmit word counts had no common origin. A lane whose PHY started
+       1,000 words late stayed 1,000 behind, so after regrouping the group
+       could never align within the buffer.
+     - When a group hunts, its lanes' counts are held at zero until every
+       lane of the group has had a word accepted, and are released in the
+       same cycle.
+     - Bench run ``lanemap``: lanes 2 and 3 start 1,000 words late, then
+       3+1.
+   * - R-6
+     - high
+     - After a receive reset, an old ALIGN block still in the FEC pipeline
+       was accepted, and the group paired blocks from different positions.
+       Two lane map writes within the pipeline latency returned the epoch
+       bit to its old value.
+     - Losing lock flushes the lane's whole FEC pipeline in the same cycle,
+       so no block from before the loss reaches the deskew buffer. No epoch
+       bit is needed.
+     - Bench run ``resets``: a receive reset just after an ALIGN block.

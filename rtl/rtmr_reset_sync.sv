@@ -1,0 +1,18 @@
+// Reset synchronizer
+
+module rtmr_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst
+);
+
+  logic [3:0] stage;
+
+  // Sample the port through two flops, then retime through two more
+  always_ff @(posedge clk) begin
+    stage <= {stage[2:0], ~rst_n_in};
+  end
+
+  assign rst = stage[3];
+
+endmodule
