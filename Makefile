@@ -33,8 +33,8 @@ cases-check:
 
 # RTL
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --top-module rtmr \
-	  $(RTL) sim/fakeregfile_128x64.v $(STDCELL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module rtmr \
+	  sim/lint.vlt $(RTL) sim/fakeregfile_128x64.v $(STDCELL)
 
 # Testbench and function checks
 bench:

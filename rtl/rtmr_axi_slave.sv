@@ -1,0 +1,173 @@
+// AXI4-Lite slave
+
+module rtmr_axi_slave (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_rst,
+
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [11:2] s_axi_awaddr,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  input  logic [11:0] s_axi_wdata,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  output logic [1:0]  s_axi_bresp,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  input  logic [11:2] s_axi_araddr,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+
+  output logic        request_toggle,
+  output logic        request_write,
+  output logic [9:0]  request_address,
+  output logic [11:0] request_data,
+  input  logic        response_toggle,
+  input  logic        response_error,
+  input  logic [31:0] response_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    TAKE_WRITE,
+    TAKE_READ,
+    WAIT_CORE,
+    RESPOND
+  } state_t;
+
+  state_t      state;
+  logic        awvalid_q;
+  logic        wvalid_q;
+  logic        arvalid_q;
+  logic        write_ready;
+  logic        read_ready;
+  logic        bvalid;
+  logic        rvalid;
+  logic        error;
+  logic [31:0] rdata;
+  logic        response_done;
+
+  // Register the request valids
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      awvalid_q <= 1'b0;
+      wvalid_q  <= 1'b0;
+      arvalid_q <= 1'b0;
+    end else begin
+      awvalid_q <= s_axi_awvalid;
+      wvalid_q  <= s_axi_wvalid;
+      arvalid_q <= s_axi_arvalid;
+    end
+  end
+
+  // Capture address and data at the handshake
+  always_ff @(posedge clk) begin
+    if (write_ready) begin
+      request_address <= s_axi_awaddr;
+      request_data    <= s_axi_wdata;
+    end else if (read_ready) begin
+      request_address <= s_axi_araddr;
+    end
+  end
+
+  assign response_done = (response_toggle == request_toggle);
+
+  // Sequence one access at a time
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state       <= IDLE;
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+      bvalid      <= 1'b0;
+      rvalid      <= 1'b0;
+    end else begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+      case (state)
+        IDLE: begin
+          if (!core_rst && awvalid_q && wvalid_q) begin
+            state       <= TAKE_WRITE;
+            write_ready <= 1'b1;
+          end else if (!core_rst && arvalid_q) begin
+            state      <= TAKE_READ;
+            read_ready <= 1'b1;
+          end
+        end
+        TAKE_WRITE: begin
+          state <= WAIT_CORE;
+        end
+        TAKE_READ: begin
+          state <= WAIT_CORE;
+        end
+        WAIT_CORE: begin
+          if (response_done) begin
+            state  <= RESPOND;
+            bvalid <= request_write;
+            rvalid <= !request_write;
+          end
+        end
+        RESPOND: begin
+          // Take bready and rready straight into the valid flops. A registered
+          // copy would come a cycle late and let the manager take a second response.
+          if ((bvalid && s_axi_bready) || (rvalid && s_axi_rready)) begin
+            state  <= IDLE;
+            bvalid <= 1'b0;
+            rvalid <= 1'b0;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Mark the request kind
+  always_ff @(posedge clk) begin
+    if (write_ready) begin
+      request_write <= 1'b1;
+    end else if (read_ready) begin
+      request_write <= 1'b0;
+    end
+  end
+
+  // Toggle the request at the handshake
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_toggle <= 1'b0;
+    end else if (write_ready || read_ready) begin
+      request_toggle <= !request_toggle;
+    end
+  end
+
+  // Latch the response, with read data 0 on an error
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      error <= 1'b0;
+    end else if (state == WAIT_CORE) begin
+      error <= response_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == WAIT_CORE) begin
+      rdata <= response_error ? '0 : response_data;
+    end
+  end
+
+  // Mask the handshake outputs in reset, so that nothing is taken at the
+  // edge at which the reset clears the slave.
+  assign s_axi_awready = write_ready && !rst;
+  assign s_axi_wready  = write_ready && !rst;
+  assign s_axi_arready = read_ready && !rst;
+  assign s_axi_bvalid  = bvalid && !rst;
+  assign s_axi_bresp   = {error, 1'b0};
+  assign s_axi_rvalid  = rvalid && !rst;
+  assign s_axi_rdata   = rdata;
+  assign s_axi_rresp   = {error, 1'b0};
+
+endmodule

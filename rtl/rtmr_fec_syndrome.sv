@@ -1,0 +1,90 @@
+// FEC syndrome accumulation
+
+module rtmr_fec_syndrome (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         flush,
+  input  logic         word_valid,
+  input  logic [3:0]   word_index,
+  input  logic [63:0]  word_data,
+  input  logic         word_align,
+  output logic         syndrome_valid,
+  output logic [127:0] syndromes,
+  output logic         syndrome_align
+);
+
+  // Multiply by alpha in GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
+  function automatic logic [7:0] times_alpha(input logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
+  endfunction
+
+  function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
+    logic [63:0] term;
+    logic [7:0]  column;
+    logic [7:0]  product;
+    term[7:0] = left;
+    for (int k = 1; k < 8; k++) begin
+      term[8*k +: 8] = times_alpha(term[8*k-8 +: 8]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        column[k] = term[8*k + i];
+      end
+      product[i] = ^(column & right);
+    end
+    return product;
+  endfunction
+
+  // Evaluation points alpha^i and their squares, i = 0 to 3
+  localparam logic [31:0] POINT = 32'h08040201;
+  localparam logic [31:0] POINT_SQUARED = 32'h40100401;
+
+  // Word w holds coefficients x^(31-2w) and x^(30-2w) of every interleave,
+  // so one Horner step multiplies by alpha^2i
+  logic [127:0] folded;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [7:0] carried;
+        logic [7:0] earlier;
+        logic [7:0] later;
+        earlier = word_data[8*j +: 8];
+        later = word_data[32 + 8*j +: 8];
+        if (word_index == 4'd0) begin
+          carried = 8'h00;
+        end else begin
+          carried = gf_multiply(syndromes[32*j + 8*i +: 8], POINT_SQUARED[8*i +: 8]);
+        end
+        folded[32*j + 8*i +: 8] = carried ^ gf_multiply(earlier, POINT[8*i +: 8]) ^ later;
+      end
+    end
+  end
+
+  // Accumulators
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      syndromes <= folded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_index == 4'd15) begin
+      syndrome_align <= word_align;
+    end
+  end
+
+  // Flag the final syndromes for one cycle
+  logic complete;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= word_valid && word_index == 4'd15;
+    end
+  end
+
+  assign syndrome_valid = complete & ~flush;
+
+endmodule
