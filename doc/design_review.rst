@@ -166,8 +166,9 @@ Second reading
        1,000 words late stayed 1,000 behind, so after regrouping the group
        could never align within the buffer.
      - When a group hunts, its lanes' counts are held at zero until every
-       lane of the group has had a word accepted, and are released in the
-       same cycle.
+       lane of the group has had a word accepted. Each count then starts at
+       its lane's next accepted word after a cycle in which no lane took a
+       word, so that all lanes count from the same PHY word.
      - Bench run ``lanemap``: lanes 2 and 3 start 1,000 words late, then
        3+1.
    * - R-6

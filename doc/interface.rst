@@ -163,6 +163,8 @@ Reset              Seen at the ports
                    carries on.
 =================  =========================================================
 
-After a reset ends, the first access can be offered in the first
-``axi_clk`` cycle in which the slave's ready outputs are high. No port
-accepts a transfer while the logic behind it is in reset.
+The slave raises a ready output only after it has seen the matching valid
+input, as AXI allows, so a manager must not wait for ready before offering
+valid. An access may be offered in the first ``axi_clk`` cycle after a reset
+ends, and is then taken. No port accepts a transfer while the logic behind
+it is in reset.

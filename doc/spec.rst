@@ -275,8 +275,12 @@ lane map sets the groups: 2+2 is {0,1} and {2,3}, 3+1 is {0,1,2} and {3},
 and 1+3 is {0} and {1,2,3}. A group has two states.
 
 * Hunt. On entry the transmit word counts of the group's lanes are held at
-  zero until every lane of the group has had a word accepted by its PHY,
-  and are then released in the same cycle. Each lane drops head blocks that
+  zero. Once every lane of the group has had a word accepted by its PHY,
+  group control waits for a cycle in which no lane of the group has a word
+  accepted, and then starts each lane's count at that lane's next accepted
+  word. The lanes therefore count from the same PHY word even when their
+  ready patterns are a cycle apart. If no such cycle comes within 63
+  cycles (``tx_readyN`` held high), every count starts in the same cycle. Each lane drops head blocks that
   are not ALIGN. A lane with an ALIGN block at its head keeps it, unless all
   eight slots fill behind it, in which case the ALIGN block is dropped too.
   Once the counts run and every lane of the group has an ALIGN block at its

@@ -32,14 +32,14 @@ module rtmr (
   input  logic         core_rst_n,
   input  logic         axi_rst_n,
   input  logic         scan_en,
-  // The flow stitches the chains after synthesis, so the RTL leaves scan_in unread.
+  // Scan chains are stitched by the flow after synthesis.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out,
 
-  // Registers are word aligned, written whole and end at bit 11, so the low
-  // address bits, the strobes and the upper write data are not used.
+  // Registers are word aligned and written whole, and no field lies above
+  // bit 11.
   input  logic         s_axi_awvalid,
   output logic         s_axi_awready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -123,7 +123,7 @@ module rtmr (
 
   assign scan_out = '0;
 
-  // Domain resets
+  // Synchronize the domain resets
   rtmr_reset_sync core_reset_sync (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
@@ -174,7 +174,7 @@ module rtmr (
     );
   end
 
-  // Group control
+  // Run the deskew groups
   rtmr_deskew_ctrl deskew_ctrl (
     .clk             (core_clk),
     .rst             (core_rst),
@@ -195,7 +195,7 @@ module rtmr (
     .group_aligned   (group_aligned)
   );
 
-  // Management
+  // Connect the registers to the AXI slave
   rtmr_regs regs (
     .clk                  (core_clk),
     .rst                  (core_rst),

@@ -26,7 +26,7 @@ module rtmr_deskew_ctrl
 );
 
   // Counts are sampled two cycles before the release pulse and advance at
-  // most one word a cycle, so the floor adds two words to START_MARGIN.
+  // most one word a cycle. The floor therefore adds two words to START_MARGIN.
   localparam logic [15:0] FLOOR_OFFSET = 16'(START_MARGIN + 2);
 
   logic [3:0]            in_group1;
@@ -52,7 +52,7 @@ module rtmr_deskew_ctrl
   logic [3:0]            drop;
   logic [3:0]            busy;
 
-  // Group membership
+  // Decode group membership
   always_ff @(posedge clk) begin
     case (lane_map)
       2'd1:    in_group1 <= 4'b1000;
@@ -65,7 +65,7 @@ module rtmr_deskew_ctrl
   assign member[1] = in_group1;
 
   // Compare counts pairwise, ties going to the lower lane
-  // Counts of one group start together and stay close, so a signed
+  // Counts of one group start together and stay close, and a signed
   // difference orders them across the 16-bit wrap.
   for (genvar i = 0; i < 3; i++) begin : gen_compare_row
     for (genvar j = 0; j < 4; j++) begin : gen_compare
@@ -151,12 +151,12 @@ module rtmr_deskew_ctrl
     end
 
     // Release the counts at the same PHY word on every lane
-    // After a cycle in which no lane of the group takes a word, each lane is
-    // released at its own next accepted word, so lanes whose tx_ready lags by
-    // a cycle still count from the same PHY word. With tx_ready held high
-    // there is no such cycle, and 63 cycles after every lane has had a word
-    // accepted all lanes are released at once. That is early enough to keep
-    // an ALIGN block that arrived with the hunt at full rate.
+    // Once every lane has had a word accepted, wait for a cycle in which no
+    // lane takes a word, then release each lane at its own next accepted
+    // word. Lanes whose tx_ready lags by a cycle then count from the same PHY
+    // word. With tx_ready held high there is no such cycle, and after 63
+    // cycles all lanes are released at once. That is early enough to keep an
+    // ALIGN block that arrived with the hunt at full rate.
     assign hold[group]          = (count_hold & member[group]) != 4'h0;
     assign all_seen             = ((seen | ~member[group]) == 4'hF);
     assign quiet                = ((word_accepted & member[group]) == 4'h0);
@@ -165,7 +165,7 @@ module rtmr_deskew_ctrl
     always_ff @(posedge clk) begin
       if (rst || restart[group]) begin
         armed[group] <= 1'b0;
-      end else if (quiet || force_release[group]) begin
+      end else if ((all_seen && quiet) || force_release[group]) begin
         armed[group] <= 1'b1;
       end
     end

@@ -69,7 +69,7 @@ module rtmr_regs (
   logic                 push_kept;
   logic [31:0]          log_head;
 
-  // Apply an access once, when the request toggle differs from the response toggle
+  // Apply each access once, when the toggles differ
   assign access = (request_toggle != response_toggle) && !axi_rst;
   assign write  = access && request_write;
   assign read   = access && !request_write;
@@ -98,8 +98,8 @@ module rtmr_regs (
   end
 
   // Respond
-  // An AXI reset returns the slave's request toggle to 0, so the response
-  // toggle follows it and no access is taken meanwhile. A core reset answers
+  // An AXI reset returns the slave's request toggle to 0. The response
+  // toggle follows it, and no access is taken meanwhile. A core reset answers
   // the access in flight with an error instead of applying it.
   always_ff @(posedge clk) begin
     if (axi_rst) begin
@@ -123,7 +123,7 @@ module rtmr_regs (
     end
   end
 
-  // Lane map
+  // Store the lane map
   always_ff @(posedge clk) begin
     if (rst) begin
       lane_map       <= 2'd0;
@@ -137,7 +137,7 @@ module rtmr_regs (
     end
   end
 
-  // Events, set wins over clear
+  // Set and clear events, set winning
   always_ff @(posedge clk) begin
     if (rst) begin
       events <= '0;
@@ -150,7 +150,7 @@ module rtmr_regs (
     end
   end
 
-  // Counters, saturating, cleared by any write
+  // Count with saturation, clearing on any write
   // The carry into the upper bits is built from prefix ANDs, which keeps the
   // 32-bit increment shallow enough for one core cycle.
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_counters
@@ -205,7 +205,7 @@ module rtmr_regs (
     end
   end
 
-  // Block numbers, starting from all ones so that the first block is number 0
+  // Number blocks from all ones, which makes the first block number 0
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       if (rst) begin
@@ -273,7 +273,7 @@ module rtmr_regs (
 
   assign push = |grant;
 
-  // Error log
+  // Push and pop the error log
   assign log_full  = log_count[4];
   assign pop       = read && request_address == ADDR_LOG_POP && log_count != 5'd0;
   assign push_kept = push && (!log_full || pop);
@@ -310,7 +310,7 @@ module rtmr_regs (
     end
   end
 
-  // Log overflow, set wins over clear
+  // Flag log overflow, set winning
   always_ff @(posedge clk) begin
     if (rst) begin
       log_overflow <= 1'b0;

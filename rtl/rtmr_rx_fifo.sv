@@ -36,6 +36,7 @@ module rtmr_rx_fifo (
   logic       rd_hold_state;
   logic [3:0] rd_binary;
   logic [3:0] rd_gray;
+  logic [7:0] rd_select;
   logic [3:0] wr_gray_at_rd;
   logic       rd_pop;
   logic       overflow_toggle_at_rd;
@@ -133,19 +134,31 @@ module rtmr_rx_fifo (
     rd_hold_state <= rd_hold;
   end
 
-  // Pop against the synchronized write pointer
-  assign rd_valid = ~rd_hold & (rd_gray != wr_gray_at_rd);
+  // Pop against the synchronized write pointer. The valid is gated by the
+  // registered hold, to keep reset off the pop path. A word popped in the
+  // first hold cycle is dropped by block align, which sees the same reset.
+  assign rd_valid = ~rd_hold_state & (rd_gray != wr_gray_at_rd);
   assign rd_pop = rd_valid & rd_ready;
-  assign rd_data = entries[96*rd_binary[2:0] +: 96];
+
+  // Read through a one-hot select, which loads each select line with one
+  // word rather than every entry
+  always_comb begin
+    rd_data = '0;
+    for (int entry_index = 0; entry_index < 8; entry_index++) begin
+      rd_data = rd_data | (entries[96*entry_index +: 96] & {96{rd_select[entry_index]}});
+    end
+  end
   assign rd_binary_next = rd_binary + 4'd1;
 
   always_ff @(posedge rd_clk) begin
     if (rd_hold) begin
       rd_binary <= '0;
       rd_gray <= '0;
+      rd_select <= 8'b0000_0001;
     end else if (rd_pop) begin
       rd_binary <= rd_binary_next;
       rd_gray <= rd_binary_next ^ {1'b0, rd_binary_next[3:1]};
+      rd_select <= {rd_select[6:0], rd_select[7]};
     end
   end
 
