@@ -26,27 +26,6 @@ module rtmr_fec_correct
   localparam int INTERLEAVES = 4 / SOLVERS_PER_LANE;
   localparam int LATENCY_LIMIT = 24;
 
-  function automatic logic [7:0] times_alpha(input logic [7:0] value);
-    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
-  endfunction
-
-  function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
-    logic [63:0] term;
-    logic [7:0]  column;
-    logic [7:0]  product;
-    term[7:0] = left;
-    for (int k = 1; k < 8; k++) begin
-      term[8*k +: 8] = times_alpha(term[8*k-8 +: 8]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int k = 0; k < 8; k++) begin
-        column[k] = term[8*k + i];
-      end
-      product[i] = ^(column & right);
-    end
-    return product;
-  endfunction
-
   function automatic logic [7:0] alpha_power(input int exponent);
     logic [7:0] value;
     value = 8'h01;

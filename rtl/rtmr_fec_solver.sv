@@ -16,29 +16,6 @@ module rtmr_fec_solver
 
   localparam int INTERLEAVES = 4 / SOLVERS_PER_LANE;
 
-  function automatic logic [7:0] times_alpha(input logic [7:0] value);
-    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
-  endfunction
-
-  // The right operand selects shifted copies of the left one, so put the
-  // late-arriving value on the right.
-  function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
-    logic [63:0] term;
-    logic [7:0]  column;
-    logic [7:0]  product;
-    term[7:0] = left;
-    for (int k = 1; k < 8; k++) begin
-      term[8*k +: 8] = times_alpha(term[8*k-8 +: 8]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int k = 0; k < 8; k++) begin
-        column[k] = term[8*k + i];
-      end
-      product[i] = ^(column & right);
-    end
-    return product;
-  endfunction
-
   // Iteration state
   logic            active;
   logic [1:0]      step;

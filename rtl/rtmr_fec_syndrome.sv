@@ -1,6 +1,8 @@
 // FEC syndrome accumulation
 
-module rtmr_fec_syndrome (
+module rtmr_fec_syndrome
+  import rtmr_pkg::*;
+(
   input  logic         clk,
   input  logic         rst,
   input  logic         flush,
@@ -12,28 +14,6 @@ module rtmr_fec_syndrome (
   output logic [127:0] syndromes,
   output logic         syndrome_align
 );
-
-  // Multiply by alpha in GF(2^8), x^8 + x^4 + x^3 + x^2 + 1
-  function automatic logic [7:0] times_alpha(input logic [7:0] value);
-    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
-  endfunction
-
-  function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
-    logic [63:0] term;
-    logic [7:0]  column;
-    logic [7:0]  product;
-    term[7:0] = left;
-    for (int k = 1; k < 8; k++) begin
-      term[8*k +: 8] = times_alpha(term[8*k-8 +: 8]);
-    end
-    for (int i = 0; i < 8; i++) begin
-      for (int k = 0; k < 8; k++) begin
-        column[k] = term[8*k + i];
-      end
-      product[i] = ^(column & right);
-    end
-    return product;
-  endfunction
 
   // Evaluation points alpha^i and their squares, i = 0 to 3
   localparam logic [31:0] POINT = 32'h08040201;

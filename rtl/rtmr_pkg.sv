@@ -33,4 +33,28 @@ package rtmr_pkg;
   localparam logic [13:0] TRITS_START = {TRIT_PLUS, TRIT_ZERO, TRIT_ZERO, TRIT_ZERO, TRIT_ZERO, TRIT_PLUS, TRIT_PLUS};
   localparam logic [13:0] TRITS_ALIGN = {TRIT_MINUS, TRIT_MINUS, TRIT_MINUS, TRIT_ZERO, TRIT_ZERO, TRIT_ZERO, TRIT_ZERO};
 
+  // GF(2^8) arithmetic, x^8 + x^4 + x^3 + x^2 + 1
+  function automatic logic [7:0] times_alpha(input logic [7:0] value);
+    return {value[6:0], 1'b0} ^ (value[7] ? 8'h1d : 8'h00);
+  endfunction
+
+  // The right operand selects shifted copies of the left one, so put the
+  // late-arriving value on the right.
+  function automatic logic [7:0] gf_multiply(input logic [7:0] left, input logic [7:0] right);
+    logic [63:0] term;
+    logic [7:0]  column;
+    logic [7:0]  product;
+    term[7:0] = left;
+    for (int k = 1; k < 8; k++) begin
+      term[8*k +: 8] = times_alpha(term[8*k-8 +: 8]);
+    end
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        column[k] = term[8*k + i];
+      end
+      product[i] = ^(column & right);
+    end
+    return product;
+  endfunction
+
 endpackage
