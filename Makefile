@@ -48,5 +48,18 @@ latency:
 
 -include flow/flow.mk
 
+# Everything that CI runs, with a closing count of steps
+CI_STEPS := model-test cases-check lint bench place early floorplan-check
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 clean:
 	rm -rf build/*

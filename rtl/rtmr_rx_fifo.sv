@@ -148,6 +148,7 @@ module rtmr_rx_fifo (
       rd_data = rd_data | (entries[96*entry_index +: 96] & {96{rd_select[entry_index]}});
     end
   end
+
   assign rd_binary_next = rd_binary + 4'd1;
 
   always_ff @(posedge rd_clk) begin
