@@ -275,8 +275,9 @@ lane map sets the groups: 2+2 is {0,1} and {2,3}, 3+1 is {0,1,2} and {3},
 and 1+3 is {0} and {1,2,3}. A group has two states.
 
 * Hunt. On entry the transmit word counts of the group's lanes are held at
-  zero. Once every lane of the group has had a word accepted by its PHY,
-  group control waits for a cycle in which no lane of the group has a word
+  zero. Once every lane of the group has finished sending the blocks
+  released before the hunt and has had a word accepted by its PHY, group
+  control waits for a cycle in which no lane of the group has a word
   accepted, and then starts each lane's count at that lane's next accepted
   word. The lanes therefore count from the same PHY word even when their
   ready patterns are a cycle apart. If no such cycle comes within 63

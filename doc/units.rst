@@ -152,6 +152,7 @@ Signal                   Dir  Meaning
 =======================  ===  ============================================
 ``tx_count[15:0]``       out  Words issued since the count was last held
 ``count_hold``           in   Level: hold ``tx_count`` at 0
+``tx_idle``              out  No released block is queued or in progress
 ``issue_valid``          out  A PHY word is issued
 ``issue_word[95:0]``     out  Eight symbols
 ``credit_return``        in   Pulse from ``rtmr_tx_port``: one entry
@@ -169,7 +170,7 @@ It holds ``TX_PORT_DEPTH`` words. ``tx_ready`` drives only register
 enables.
 
 ``rtmr_deskew_ctrl`` has, for each lane, the deskew signals above,
-``tx_count``, ``count_hold``, the lane's ``locked`` and ``flush``, and
+``tx_count``, ``count_hold``, ``tx_idle``, the lane's ``locked`` and ``flush``, and
 ``word_accepted``, plus ``lane_map[1:0]``, ``lane_map_write`` and
 ``group_aligned[1:0]``.
 

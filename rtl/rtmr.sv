@@ -88,6 +88,7 @@ module rtmr (
   logic [3:0][15:0]  start_word;
   logic [3:0][15:0]  tx_count;
   logic [3:0]        count_hold;
+  logic [3:0]        tx_idle;
   logic [3:0]        word_accepted;
   logic [3:0]        status_valid;
   logic [3:0]        status_uncorrectable;
@@ -166,6 +167,7 @@ module rtmr (
       .start_word           (start_word[lane]),
       .tx_count             (tx_count[lane]),
       .count_hold           (count_hold[lane]),
+      .tx_idle              (tx_idle[lane]),
       .word_accepted        (word_accepted[lane]),
       .status_valid         (status_valid[lane]),
       .status_uncorrectable (status_uncorrectable[lane]),
@@ -191,6 +193,7 @@ module rtmr (
     .start_word      (start_word),
     .tx_count        (tx_count),
     .count_hold      (count_hold),
+    .tx_idle         (tx_idle),
     .word_accepted   (word_accepted),
     .group_aligned   (group_aligned)
   );

@@ -20,6 +20,7 @@ module rtmr_deskew_ctrl
   output logic [3:0][15:0] start_word,
   input  logic [3:0][15:0] tx_count,
   output logic [3:0]       count_hold,
+  input  logic [3:0]       tx_idle,
   input  logic [3:0]       word_accepted,
 
   output logic [1:0]       group_aligned
@@ -151,9 +152,11 @@ module rtmr_deskew_ctrl
     end
 
     // Release the counts at the same PHY word on every lane
-    // Once every lane has had a word accepted, wait for a cycle in which no
-    // lane takes a word, then release each lane at its own next accepted
-    // word. Lanes whose tx_ready lags by a cycle then count from the same PHY
+    // A lane counts as seen only once its gearbox has sent every block
+    // released before the hunt, so that idle words separate the old blocks
+    // from the new ones. Once every lane has been seen, wait for a cycle in
+    // which no lane takes a word, then release each lane at its own next
+    // accepted word. Lanes whose tx_ready lags by a cycle then count from the same PHY
     // word. With tx_ready held high there is no such cycle, and after 63
     // cycles all lanes are released at once. That is early enough to keep an
     // ALIGN block that arrived with the hunt at full rate.
@@ -218,7 +221,7 @@ module rtmr_deskew_ctrl
           seen[lane]       <= 1'b0;
           count_hold[lane] <= 1'b1;
         end else begin
-          seen[lane] <= seen[lane] || word_accepted[lane];
+          seen[lane] <= seen[lane] || (word_accepted[lane] && tx_idle[lane]);
           if ((armed[lane_group] && word_accepted[lane]) || force_release[lane_group]) begin
             count_hold[lane] <= 1'b0;
           end

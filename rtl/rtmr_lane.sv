@@ -25,6 +25,7 @@ module rtmr_lane
   input  logic [15:0]  start_word,
   output logic [15:0]  tx_count,
   input  logic         count_hold,
+  output logic         tx_idle,
   output logic         word_accepted,
   output logic         status_valid,
   output logic         status_uncorrectable,
@@ -265,6 +266,7 @@ module rtmr_lane
     .release_word(release_word),
     .tx_count(tx_count),
     .count_hold(count_hold),
+    .tx_idle(tx_idle),
     .issue_valid(issue_valid),
     .issue_word(issue_word),
     .credit_return(credit_return)

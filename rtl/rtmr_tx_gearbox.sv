@@ -17,6 +17,7 @@ module rtmr_tx_gearbox
 
   output logic [15:0] tx_count,
   input  logic        count_hold,
+  output logic        tx_idle,
   output logic        issue_valid,
   output logic [95:0] issue_word,
   input  logic        credit_return
@@ -143,6 +144,9 @@ module rtmr_tx_gearbox
       needs_three <= next_word inside {4'd3, 4'd5, 4'd8};
     end
   end
+
+  // Report no block queued or in progress
+  assign tx_idle = queue_count == 4'd0 && boundary;
 
   // Count credits and issued words
   always_ff @(posedge clk) begin

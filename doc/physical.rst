@@ -1,0 +1,285 @@
+Catboat-RTMR physical design
+============================
+
+``rtmr`` is placed as one flat block in ASAP7. Data enters on the west edge,
+crosses the block in four horizontal lane bands and leaves on the east edge.
+Lane 0 lies in the south, in the same order as its pins. The eight
+register files (``fakeregfile_128x64``) stand in four columns in the middle
+of the die, and the management logic sits under the north edge. This
+document describes the floorplan, the power grid, the clocking plan, the pin
+order and the scan chains, and derives the main sizes and margins. It also
+tells you how to run the flow and what each stage checks.
+
+Running the flow
+----------------
+
+The flow is driven by ``flow/flow.mk``, which the top Makefile includes.
+Each target writes its results into ``build/rtmr``.
+
+===============  ===========================  ==========================================
+Target           Database                     Contents
+===============  ===========================  ==========================================
+``synth``        ``synth.v``                  ORFS synthesis at the SS corner
+``floorplan``    ``2_floorplan.odb``          Die, rows, register files, pins, taps
+``pdn``          ``3_pdn.odb``                Power grid from M1 to M9
+``scan``         ``4_scan.odb``               Every flip-flop swapped for its scan twin
+``place``        ``5_place.odb``              Global placement, scan chains, repair,
+                                              detailed placement, reports
+``early``        none                         ``signoff run --early`` on ``5_place.odb``
+===============  ===========================  ==========================================
+
+``make place`` runs every stage that it needs from a clean checkout. The
+inputs of each stage (its script, the settings, the SDC and the database of
+the stage before) are compared by their checksums in ``build/rtmr/stamps``,
+so a stage runs again only when one of its inputs has changed in content.
+A new ``synth.v`` that is identical to the old one stops the chain there.
+
+The settings are in ``flow/config.mk``, grouped by stage. Logs are in
+``build/rtmr/logs`` and reports in ``build/rtmr/reports``. Flow runs use six
+threads (``NUM_CORES``).
+
+``make floorplan-check`` runs ``scripts/check_floorplan.tcl`` on the placed
+database. It prints each figure and exits with an error if the die aspect,
+the utilization, a register file (orientation, keep-out, channel), a pin
+side, a routing layer or a scan chain misses its target. Set
+``FLOORPLAN_DB`` to check another database.
+
+Floorplan
+---------
+
+Die and core
+~~~~~~~~~~~~
+
+The core is sized for 54% utilization, counting standard cells and register
+files over the core area, from the area of ``synth.v``. The die is 1.5 times
+as wide as it is tall, with a margin of 2.16 um (eight rows) between die and
+core on every side. The core height is rounded up to whole pairs of rows,
+so that the power rails alternate cleanly.
+
+For the first placed netlist the figures are:
+
+=================================  ================
+Quantity                           Value
+=================================  ================
+Standard cells after synthesis     16,244 um2
+Register files, 8 x 8.36 x 33.6    2,247 um2
+Core area at 54%                   34,160 um2
+Die                                232.47 x 154.98 um
+Core                               228.15 x 150.66 um
+Lane band (core height / 4)        37.67 um
+=================================  ================
+
+The scan swap adds 0.073 um2 to each of the 19,300 flip-flops (SDFHx1 is
+1.35 um wide against 1.08 um for DFFHQNx1), about 1,400 um2, and the taps
+add about 100 um2. Placement therefore starts near 58% of the core.
+
+Register files
+~~~~~~~~~~~~~~
+
+Each register file is 33.6 um tall and has every pin on one edge, on M4. It
+is placed in orientation MY, so that the pins face east, toward the logic
+that takes its read data. The correction buffers of lanes 0 and 2 stand in
+one column and those of lanes 1 and 3 in a second column, with the pair of
+columns centred at 35% of the core width. The deskew buffers form two more
+columns, centred at 60%. Each register file is centred on its own lane band
+and clamped to the core, and its corner is snapped to a 0.432 by 2.16 um
+grid, which keeps the M4 pins on their tracks and the edges on row
+boundaries.
+
+Every register file has a halo of 2 um, in which no row is left. The two
+columns of a pair are 12 um apart, which leaves an 8 um strip of rows in
+front of each pin edge. Each register-file input needs up to 50 ps of hold
+at every corner, which is about five BUFx2 cells (0.073 um2 each). For the
+80 inputs of one register file that is about 30 um2, against 270 um2 of rows
+in the strip beside it.
+
+The placement picture below shows the cells (grey), the register files and
+the pins after detailed placement.
+
+.. image:: img/placement.png
+   :width: 100%
+
+Pin order
+~~~~~~~~~
+
+Pins are placed by script in lane order. On the west and east edges each
+lane has 114 pins at a pitch of 0.192 um (four M4 tracks), centred in its
+band. On the north edge, 143 pins stand at a pitch of 0.384 um (eight M5
+tracks), centred on the edge.
+
+=====  =====  ===============================================================
+Edge   Layer  Order, south to north or west to east
+=====  =====  ===============================================================
+West   M4     For N = 0 to 3: ``rx_dataN[0:55]``, ``rx_clkN``,
+              ``rx_dataN[56:111]``, ``rx_rst_nN``
+East   M4     For N = 0 to 3: ``tx_dataN[0:55]``, ``tx_validN``,
+              ``tx_readyN``, ``tx_dataN[56:111]``
+North  M5     AXI write address, write data, write response, read address
+              and read data channels, ``core_clk``, ``axi_clk``,
+              ``core_rst_n``, ``axi_rst_n``, ``scan_en``, ``scan_in[0:15]``,
+              ``scan_out[0:15]``
+=====  =====  ===============================================================
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails up to M9 and is fed over its M9
+straps, which are the block's supply pins.
+
+=====  =========  ========  ======  =======================================
+Layer  Width      Spacing   Pitch   Role
+=====  =========  ========  ======  =======================================
+M1     0.018 um             0.54    Rails, following the rows
+M2     0.018 um             0.54    Rails, following the rows
+M5     0.12 um    0.072 um  5.4     Straps over the cells
+M5     0.12 um    0.072 um  2.16    Straps over each register file
+M6     0.288 um   0.096 um  5.4     Straps
+M7     0.544 um   0.544 um  10.8    Straps
+M8     1.6 um     1.6 um    21.6    Straps
+M9     1.6 um     1.6 um    21.6    Straps and supply pins
+=====  =========  ========  ======  =======================================
+
+Each register file brings VDD and VSS as horizontal M4 stripes across its
+width. The M5 straps of its own grid cross them and are joined to the M6
+straps. The vias between M6 and M7 are given a cut pitch of 0.08 um and
+those between M8 and M9 a cut pitch of 0.114 um, because the default arrays
+break the V6 spacing rule and the GDS check. The grid is sized for a static
+drop of at most 2% per rail with 3.5 mW counted in each register file.
+
+Clocking plan
+-------------
+
+===========  ==========  ===========  ============================================
+Clock        Period      Uncertainty  Relation
+===========  ==========  ===========  ============================================
+core_clk     941.176 ps  28.24 ps     Reference, every register-file clock pin
+axi_clk      1882.352 ps 56.48 ps     Core divided by two, on its own port, timed
+                                      together with core_clk
+rx_clk0..3   2187.5 ps   65.63 ps     Asynchronous to every other clock
+scan_clk     10000 ps    300 ps       Shift mode, on all six clock ports
+===========  ==========  ===========  ============================================
+
+Setup uncertainty is 3% of the period, rounded up to 0.01 ps, and hold
+uncertainty is 8 ps on every clock. Derates are 5% early and late on cells
+and nets, and 10% on the register files, which have a typical view only.
+
+Each clock gets its own tree, built on M5 and above with LVT or SLVT
+buffers. The targets are an insertion delay of 250 to 300 ps at SS (the
+limit is 350 ps), register skew of at most 50 ps in each domain and at most
+75 ps over all sinks of a domain, register-file pins included. All six trees
+are balanced to a common insertion within 30 ps, because axi_clk paths are
+timed against core_clk and because the six trees form one clock in shift
+mode. The register-file clock pins are taken off the macro tree and hung on
+the register tree, and may be scheduled up to 25 ps early. Each rx_clkN tree
+stays inside its lane band.
+
+Constraints
+-----------
+
+There is one SDC for each mode, in ps and fF: ``constraints/func.sdc`` and
+``constraints/shift.sdc``. Both source ``/opt/signoff/sdc.tcl`` and give port
+budgets against the mean register clock arrival (``at_mean_arrival``), which
+is the clock source before the tree is built. After clock tree synthesis,
+set ``::clock_tree_built`` to 1 and source the SDC again before timing
+repair, so that the budgets follow the tree.
+
+=====================  =====  ==================  ====================================
+Ports                  Mode   Delay (min, max)    Reference
+=====================  =====  ==================  ====================================
+``rx_dataN``           func   120, 875 ps in      ``rx_clkN`` at the pin
+``tx_dataN``,          func   -30, 376 ps out     ``core_clk``, mean register arrival
+``tx_validN``
+``tx_readyN``          func   0, 424 ps in        ``core_clk``, mean register arrival
+AXI and scan ports     func   0, 941 ps           ``axi_clk``, mean register arrival
+Reset ports            func   941 ps bound        Asynchronous, no hold check
+Every port             shift  0, 941 ps           ``scan_clk``, mean register arrival
+=====================  =====  ==================  ====================================
+
+Every input, clocks included, is driven by BUFx2_ASAP7_75t_L, and every
+output drives 4 fF. In func, ``scan_en`` is 0 by case analysis, which also
+removes the scan ports, since each of them is gated by ``scan_en``. In
+shift, ``scan_en`` and every reset port are held at 1.
+
+The receive FIFO crossings are bounded, not cut. Each path from ``rx_clkN``
+to a synchronizer's first stage in core_clk, from core_clk to a first stage
+in ``rx_clkN``, and from the FIFO words to core_clk has a
+``set_max_delay -ignore_clock_latency`` of 941 ps and a false hold path. In
+shift mode the same D paths carry no data, because ``scan_en`` selects SI on
+every flip-flop, so their hold checks are cut to avoid hold buffers.
+
+Once the tree is built, the func SDC also times the east and north ports
+against the neighbours' trees, which capture 350 ps after the source edge.
+These checks are added to the budgets above with ``-add_delay``. For
+``tx_dataN`` and ``tx_validN`` the data must then hold until 380 ps after
+the source edge, which the block's own 250 to 300 ps tree does not reach
+without delay on the output paths.
+
+Main sizes and margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Receive capture. Data is valid 875 ps after ``rx_clkN`` rises and is
+  sampled on the falling edge at 1093.75 ps, which leaves 218.75 ps before
+  uncertainty and setup. The tree's insertion adds to this margin, since it
+  delays the capture edge. The next word changes 120 ps after the next rising
+  edge, 1213.75 ps after the falling edge, so about 900 ps of hold remain
+  with a 300 ps tree.
+* Transmit outputs. With 376 ps due before the next edge and 28.24 ps of
+  uncertainty, 536.9 ps are left from the mean register clock for
+  clock-to-output and the path to the pin.
+* Transmit ready. It arrives 424 ps after the edge, which leaves 489 ps,
+  less setup, for the register enables that it drives.
+* North ports. 941 ps outside in each direction leave 885 ps of the
+  1882.35 ps axi_clk period inside, after uncertainty.
+
+Scan
+----
+
+Every flip-flop is swapped for its scan twin after the power grid: DFFHQN
+becomes SDFH and DFFLQN (the falling-edge capture registers) becomes SDFL,
+of the same drive and Vt. The swap is done in the database, because
+``scan_replace`` crashes on ASAP7. Both scan cells have a QN output only,
+so the data inverts at every stage of a chain.
+
+The chains are stitched after global placement, by location. Each domain's
+flip-flops are cut into vertical strips of equal count, one for each chain,
+and each strip is walked in rows of 5 um, in alternating direction. The
+falling-edge flip-flops head their chain, and a synchronizer's first stage
+never ends one. Each ``scan_in`` is ANDed with ``scan_en`` ahead of the
+first SI, and each ``scan_out`` is the last QN ANDed with ``scan_en``.
+
+=========  ========  ========  ==============================================
+Chains     Domain    Count     Flip-flops (first placed netlist)
+=========  ========  ========  ==============================================
+0 to 10    core_clk  11        CHAINS_CORE
+11         axi_clk   1         CHAINS_AXI
+12 to 15   rx_clk0   1 each    CHAINS_RX, one chain per lane, lane order
+           to rx_clk3
+=========  ========  ========  ==============================================
+
+Placement
+---------
+
+Global placement is timing-driven at both corners and routability-driven,
+at a target density of 0.68. Inside its timing-driven iterations the resizer
+changes are kept virtual, and ``scan_en`` is marked dont_touch until the
+chains are stitched. ``repair_design`` then fixes slew, capacitance and
+fanout, and detailed placement legalizes the cells.
+
+Before and after global placement the flow stops with an error on any of
+these:
+
+* a name in the SDC that matches nothing,
+* an unconstrained endpoint, an unclocked register or a combinational loop
+  (``check_setup``),
+* a register file that is not fixed, lies outside the core or overlaps
+  another,
+* a cell with an unconnected supply pin, or a supply net that fails
+  ``check_power_grid``,
+* a cell that ``check_placement`` finds illegal.
+
+RESULTS
+
+Size
+----
+
+SIZE
