@@ -5,10 +5,7 @@ Catboat-RTMR physical design
 crosses the block in four horizontal lane bands and leaves on the east edge.
 Lane 0 lies in the south, in the same order as its pins. The eight
 register files (``fakeregfile_128x64``) stand in four columns in the middle
-of the die, and the management logic sits under the north edge. This
-document describes the floorplan, the power grid, the clocking plan, the pin
-order and the scan chains, and derives the main sizes and margins. It also
-tells you how to run the flow and what each stage checks.
+of the die, and the management logic sits under the north edge.
 
 Running the flow
 ----------------
@@ -56,22 +53,24 @@ as wide as it is tall, with a margin of 2.16 um (eight rows) between die and
 core on every side. The core height is rounded up to whole pairs of rows,
 so that the power rails alternate cleanly.
 
-For the first placed netlist the figures are:
+For the netlist of the placement below the figures are:
 
-=================================  ================
+=================================  ===================
 Quantity                           Value
-=================================  ================
-Standard cells after synthesis     16,244 um2
+=================================  ===================
+Standard cells after synthesis     16,021 um2
 Register files, 8 x 8.36 x 33.6    2,247 um2
-Core area at 54%                   34,160 um2
-Die                                232.47 x 154.98 um
-Core                               228.15 x 150.66 um
-Lane band (core height / 4)        37.67 um
-=================================  ================
+Core at 54% (target)               33,830 um2
+Die                                230.85 x 153.90 um
+Core                               226.53 x 149.58 um
+Utilization after rounding         53.9%
+Lane band (core height / 4)        37.40 um
+=================================  ===================
 
-The scan swap adds 0.073 um2 to each of the 19,300 flip-flops (SDFHx1 is
-1.35 um wide against 1.08 um for DFFHQNx1), about 1,400 um2, and the taps
-add about 100 um2. Placement therefore starts near 58% of the core.
+The scan swap adds 0.073 um2 to each of the 19,326 flip-flops (SDFHx1 is
+1.35 um wide against 1.08 um for DFFHQNx1), about 1,410 um2, and the 3,333
+taps and end caps add about 100 um2. Placement therefore starts near 58% of
+the core, and repair brings it to about 60%.
 
 Register files
 ~~~~~~~~~~~~~~
@@ -86,15 +85,31 @@ and clamped to the core, and its corner is snapped to a 0.432 by 2.16 um
 grid, which keeps the M4 pins on their tracks and the edges on row
 boundaries.
 
-Every register file has a halo of 2 um, in which no row is left. The two
-columns of a pair are 12 um apart, which leaves an 8 um strip of rows in
+====================  =========  ================  ==========
+Register file         Lane band  Corner (um)       Column
+====================  =========  ================  ==========
+Correction, lane 0    0          66.96, 2.16       35%, west
+Correction, lane 1    1          87.26, 41.04      35%, east
+Correction, lane 2    2          66.96, 77.76      35%, west
+Correction, lane 3    3          87.26, 114.48     35%, east
+Deskew, lane 0        0          123.55, 2.16      60%, west
+Deskew, lane 1        1          144.29, 41.04     60%, east
+Deskew, lane 2        2          123.55, 77.76     60%, west
+Deskew, lane 3        3          144.29, 114.48    60%, east
+====================  =========  ================  ==========
+
+Lane 0 is clamped to the south edge of the core, and lane 3 ends 3.66 um
+below the north edge. Every register file has a halo of 2 um, in which no
+row is left. The two columns of a pair are 12 um apart, which leaves an 8 um strip of rows in
 front of each pin edge. Each register-file input needs up to 50 ps of hold
 at every corner, which is about five BUFx2 cells (0.073 um2 each). For the
 80 inputs of one register file that is about 30 um2, against 270 um2 of rows
 in the strip beside it.
 
-The placement picture below shows the cells (grey), the register files and
-the pins after detailed placement.
+The placement picture below shows the block after detailed placement. The
+register files are dark blue. The flip-flops of lanes 0 to 3 are red,
+green, blue and orange, those of the management units are purple, and the
+gates, which synthesis leaves unnamed, are grey.
 
 .. image:: img/placement.png
    :width: 100%
@@ -149,15 +164,15 @@ drop of at most 2% per rail with 3.5 mW counted in each register file.
 Clocking plan
 -------------
 
-===========  ==========  ===========  ============================================
-Clock        Period      Uncertainty  Relation
-===========  ==========  ===========  ============================================
-core_clk     941.176 ps  28.24 ps     Reference, every register-file clock pin
-axi_clk      1882.352 ps 56.48 ps     Core divided by two, on its own port, timed
-                                      together with core_clk
-rx_clk0..3   2187.5 ps   65.63 ps     Asynchronous to every other clock
-scan_clk     10000 ps    300 ps       Shift mode, on all six clock ports
-===========  ==========  ===========  ============================================
+==========  ===========  ===========  ==========================================
+Clock       Period       Uncertainty  Relation
+==========  ===========  ===========  ==========================================
+core_clk    941.176 ps   28.24 ps     Reference, every register-file clock pin
+axi_clk     1882.352 ps  56.48 ps     Core divided by two, on its own port,
+                                      timed together with core_clk
+rx_clk0..3  2187.5 ps    65.63 ps     Asynchronous to every other clock
+scan_clk    10000 ps     300 ps       Shift mode, on all six clock ports
+==========  ===========  ===========  ==========================================
 
 Setup uncertainty is 3% of the period, rounded up to 0.01 ps, and hold
 uncertainty is 8 ps on every clock. Derates are 5% early and late on cells
@@ -191,7 +206,8 @@ Ports                  Mode   Delay (min, max)    Reference
 ``tx_validN``
 ``tx_readyN``          func   0, 424 ps in        ``core_clk``, mean register arrival
 AXI and scan ports     func   0, 941 ps           ``axi_clk``, mean register arrival
-Reset ports            func   941 ps bound        Asynchronous, no hold check
+Reset ports            func   941 ps bound        Own domain clock, asynchronous,
+                                                  no hold check
 Every port             shift  0, 941 ps           ``scan_clk``, mean register arrival
 =====================  =====  ==================  ====================================
 
@@ -247,23 +263,27 @@ falling-edge flip-flops head their chain, and a synchronizer's first stage
 never ends one. Each ``scan_in`` is ANDed with ``scan_en`` ahead of the
 first SI, and each ``scan_out`` is the last QN ANDed with ``scan_en``.
 
-=========  ========  ========  ==============================================
-Chains     Domain    Count     Flip-flops (first placed netlist)
-=========  ========  ========  ==============================================
-0 to 10    core_clk  11        CHAINS_CORE
-11         axi_clk   1         CHAINS_AXI
-12 to 15   rx_clk0   1 each    CHAINS_RX, one chain per lane, lane order
-           to rx_clk3
-=========  ========  ========  ==============================================
+========  ==========  ======  ==========================================
+Chains    Domain      Count   Flip-flops on each
+========  ==========  ======  ==========================================
+0 to 10   core_clk    11      1,301 or 1,302
+11        axi_clk     1       73
+12 to 15  rx_clk0 to  1 each  1,234, one chain for each lane in lane order
+          rx_clk3
+========  ==========  ======  ==========================================
 
 Placement
 ---------
 
 Global placement is timing-driven at both corners and routability-driven,
-at a target density of 0.68. Inside its timing-driven iterations the resizer
-changes are kept virtual, and ``scan_en`` is marked dont_touch until the
-chains are stitched. ``repair_design`` then fixes slew, capacitance and
-fanout, and detailed placement legalizes the cells.
+at a target density of 0.68. Inside its timing-driven iterations the
+resizer changes are kept virtual, and the resizer is given only the nets
+whose driver has less than 250 ps of slack before placement. Every other
+net, and ``scan_en``, is marked dont_touch until global placement is done.
+The scan chains are then stitched, ``repair_design`` fixes slew,
+capacitance and fanout (it also builds the ``scan_en`` tree), and detailed
+placement legalizes the cells. Timing is reported at this point, then
+``repair_timing -setup`` runs and the cells are legalized again.
 
 Before and after global placement the flow stops with an error on any of
 these:
@@ -277,9 +297,70 @@ these:
   ``check_power_grid``,
 * a cell that ``check_placement`` finds illegal.
 
-RESULTS
+Results
+~~~~~~~
+
+These are the figures of the last complete run, on the RTL as it stood when
+it started. Timing is at SS with ideal clocks, 5% OCV and the setup
+uncertainty, with wire parasitics estimated from the placement.
+
+====================================  ==============================
+Figure                                Value
+====================================  ==============================
+Cells after synthesis                 119,844
+Cells after placement, without taps   121,472
+Flip-flops                            19,326
+Standard-cell area after placement    17,915 um2
+Utilization (cells, taps, SRAMs)      59.9%
+SLVT share of cells                   9.8%
+WNS before ``repair_timing``          -57.3 ps
+TNS before ``repair_timing``          -2,099.6 ps
+WNS after placement                   +8.4 ps
+TNS after placement                   0 ps
+Buffers added by ``repair_design``    1,621, in 57 nets
+Run time, synthesis to placement      24 min (synthesis 7, global
+                                      placement 8.5)
+====================================  ==============================
+
+Before ``repair_timing`` the failing endpoints were:
+
+=================  =========  ========  =====================================
+Endpoint unit      Endpoints  Worst     Worst path
+=================  =========  ========  =====================================
+regs               61         -57.3 ps  ``block_align.flush`` of lane 2 into
+                                        the counters, 16 gates
+tx_port and        14         -28.4 ps  ``core_reset_sync``, through the
+tx_gearbox, lanes                       reset fan-out
+0 to 3
+Five unnamed       5          -28.4 ps  ``core_reset_sync``
+flip-flops
+deskew, lane 0     5          -7.1 ps   ``core_reset_sync``
+=================  =========  ========  =====================================
+
+Two causes remain for the RTL. The flush of a lane reaches the counters in
+``rtmr_regs`` without a register on the way, since it gates
+``status_valid`` in ``rtmr_crc_check``, and the counter update then adds
+the increment and tests for saturation in the same cycle. This is the only
+logic path that fails, and registering the FEC status at the input of
+``rtmr_regs`` would remove it. The rest is the core-domain reset, which
+leaves the last stage of ``core_reset_sync`` through 69 buffers and
+inverters to 620 gates spread over all four lanes and the management units,
+8 to 10 stages deep. The repair fixes both here, but the reset tree will
+also need room once the clock tree is built. The detailed paths are in
+``build/rtmr/reports`` (``place_paths_unrepaired.rpt`` and
+``place_units_unrepaired.rpt``).
+
+``make early`` on this database gave SIGNOFF PARTIAL, with the lock,
+placement (taps), exceptions, constrained and sdc groups passing in every
+mode and corner.
 
 Size
 ----
 
-SIZE
+The first synthesis of the complete RTL gave 129,338 cells with
+``SOLVERS_PER_LANE`` at 1, against the estimate of 50,000 and the locked
+cap of 150,000. Its cell area, with the register files, was 19,163 um2.
+``SOLVERS_PER_LANE`` stays at 1, because a second solver per lane can only
+add cells. Later syntheses of the evolving RTL gave 119,793 to 124,663
+cells. The floorplan follows the synthesized area, so the die grew from the
+planned 165 x 110 um to about 231 x 154 um.

@@ -1,0 +1,114 @@
+# Catboat-RTMR back end
+
+BACKEND_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+export BACKEND_SCRATCH := build/backend
+VIEWS := $(RTMR_OUT)/views
+
+# Threads, pinned so that runs repeat exactly
+export BACKEND_THREADS := 8
+# Pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+BACKEND_RUN := openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
+
+# Clock trees
+export CTS_MIN_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+export CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
+export CTS_BALANCE_PS := 15
+export HOLD_MARGIN_PS := 5
+export SETUP_PASSES := 10
+
+# Global and detailed routing
+export GRT_ADJUSTMENT := 0.25
+export GRT_CONGESTION_ITERATIONS := 50
+export DRT_END_ITERATION := 64
+
+# Finishing
+export GDS_ALLOW_EMPTY := fakeregfile.*
+KLAYOUT_TECH := $(BACKEND_SCRATCH)/klayout.lyt
+
+.PHONY: cts grt route finish views clock-report
+
+cts: $(RTMR_OUT)/6_cts.odb
+grt: $(RTMR_OUT)/7_grt.odb
+route: $(RTMR_OUT)/8_route.odb
+finish: $(RTMR_OUT)/final.gds
+views: $(VIEWS)/rtmr.v
+
+# Stage inputs and settings, compared by content
+BACKEND_STAMPS := $(STAMPS)/cts.sum $(STAMPS)/grt.sum $(STAMPS)/route.sum $(STAMPS)/finish.sum $(STAMPS)/views.sum
+$(STAMPS)/cts.sum: STAGE_INPUTS = $(RTMR_OUT)/5_place.odb $(BACKEND_DIR)/cts.tcl $(FLOW_DIR)/libraries.tcl \
+    $(FLOW_DIR)/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(STAMPS)/cts.sum: STAGE_SETTINGS = $(CTS_MIN_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SRAM_BUFFER) \
+    $(CTS_BALANCE_PS) $(HOLD_MARGIN_PS) $(SETUP_PASSES) $(BACKEND_THREADS)
+$(STAMPS)/grt.sum: STAGE_INPUTS = $(RTMR_OUT)/6_cts.odb $(BACKEND_DIR)/route.tcl $(FLOW_DIR)/libraries.tcl $(SDC_FILE)
+$(STAMPS)/grt.sum: STAGE_SETTINGS = $(GRT_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN_PS) $(BACKEND_THREADS)
+$(STAMPS)/route.sum: STAGE_INPUTS = $(RTMR_OUT)/7_grt.odb $(BACKEND_DIR)/route.tcl
+$(STAMPS)/route.sum: STAGE_SETTINGS = $(DRT_END_ITERATION) $(BACKEND_THREADS)
+$(STAMPS)/finish.sum: STAGE_INPUTS = $(RTMR_OUT)/8_route.odb $(BACKEND_DIR)/finish.tcl
+$(STAMPS)/finish.sum: STAGE_SETTINGS = $(GDS_ALLOW_EMPTY)
+$(STAMPS)/views.sum: STAGE_INPUTS = $(RTMR_OUT)/final.odb $(BACKEND_DIR)/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+
+$(STAMPS)/cts.sum: $(RTMR_OUT)/5_place.odb
+$(STAMPS)/grt.sum: $(RTMR_OUT)/6_cts.odb
+$(STAMPS)/route.sum: $(RTMR_OUT)/7_grt.odb
+$(STAMPS)/finish.sum: $(RTMR_OUT)/8_route.odb
+$(STAMPS)/views.sum: $(RTMR_OUT)/final.odb $(RTMR_OUT)/final.gds
+
+# Rewrite a stamp only when the files or the settings change
+$(BACKEND_STAMPS): $(STAMPS)/%.sum: rtmr-flow-force
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAGE_INPUTS); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "backend: $* inputs changed"; fi
+
+# Clock trees, shift-mode hold and timing repair
+$(RTMR_OUT)/6_cts.odb: $(STAMPS)/cts.sum
+	@mkdir -p $(LOGS)
+	CTS_STEP=tree $(BACKEND_RUN) $(BACKEND_DIR)/cts.tcl > $(LOGS)/cts_tree.log 2>&1 || (tail -30 $(LOGS)/cts_tree.log; exit 1)
+	CTS_STEP=shift $(BACKEND_RUN) $(BACKEND_DIR)/cts.tcl > $(LOGS)/cts_shift.log 2>&1 || (tail -30 $(LOGS)/cts_shift.log; exit 1)
+	CTS_STEP=repair $(BACKEND_RUN) $(BACKEND_DIR)/cts.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -30 $(LOGS)/cts_repair.log; exit 1)
+	@grep -h "^cts:" $(LOGS)/cts_tree.log $(LOGS)/cts_shift.log $(LOGS)/cts_repair.log
+
+# Global route with repair
+$(RTMR_OUT)/7_grt.odb: $(STAMPS)/grt.sum
+	ROUTE_STEP=global $(BACKEND_RUN) $(BACKEND_DIR)/route.tcl > $(LOGS)/grt.log 2>&1 || (tail -30 $(LOGS)/grt.log; exit 1)
+	@grep "^route:" $(LOGS)/grt.log
+
+# Detailed route
+$(RTMR_OUT)/8_route.odb: $(STAMPS)/route.sum
+	ROUTE_STEP=detailed $(BACKEND_RUN) $(BACKEND_DIR)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -30 $(LOGS)/route.log; exit 1)
+	@grep "^route:" $(LOGS)/route.log
+
+# Fill, final database and GDS
+$(RTMR_OUT)/final.odb: $(STAMPS)/finish.sum
+	$(BACKEND_RUN) $(BACKEND_DIR)/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -30 $(LOGS)/finish.log; exit 1)
+	@grep "^finish:" $(LOGS)/finish.log
+
+$(RTMR_OUT)/final.gds: $(RTMR_OUT)/final.odb
+	@mkdir -p $(BACKEND_SCRATCH)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(KLAYOUT_TECH) --reference-dir $(abspath $(RTMR_OUT)) \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(ADDITIONAL_LEFS) \
+	    > $(LOGS)/gds.log 2>&1
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RTMR_OUT)/final.def \
+	    -rd in_files="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	    -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	mv $@.new $@
+	@echo "finish: wrote $@"
+
+# Hand-off views, each corner in its own session
+$(VIEWS)/rtmr.v: $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS)
+	for step in SS TT FF shift abstract; do \
+	  VIEW_STEP=$$step $(BACKEND_RUN) $(BACKEND_DIR)/views.tcl > $(LOGS)/views_$$step.log 2>&1 \
+	    || { tail -30 $(LOGS)/views_$$step.log; exit 1; }; \
+	done
+	@grep -h "^views:" $(LOGS)/views_*.log
+
+# Insertion delay and skew on the routed database
+clock-report: $(RTMR_OUT)/final.odb
+	$(BACKEND_RUN) scripts/clock_report.tcl

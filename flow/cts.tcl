@@ -1,0 +1,416 @@
+# Catboat-RTMR clock trees
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(RTMR_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(BACKEND_THREADS)
+set step $::env(CTS_STEP)
+
+switch $step {
+    tree { read_db $out_dir/5_place.odb }
+    shift { read_db $out_dir/6_1_tree.odb }
+    repair { read_db $out_dir/6_2_shift.odb }
+    default { error "cts: unknown step $step" }
+}
+source $flow_dir/libraries.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+# The platform estimates clock wires at 51 ohm/um, nearer M2 than the M5 that
+# the trees are routed on. Estimate them on M5, or the trees come out slower
+# than they will be once routed.
+set_wire_rc -clock -layer $::env(CTS_MIN_LAYER)
+
+set clocks {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
+set hold_margin $::env(HOLD_MARGIN_PS)
+
+# Mean, least and greatest latency of each clock at one corner, in ps
+# Register pins and register file pins are kept apart. A stride above one
+# samples the registers, which is enough for a mean and far quicker.
+proc clock_figures {corner {stride 1}} {
+    sta::worst_slack_cmd max
+    set macros [::clock_arrival::macros]
+    set samples [dict create]
+    set index 0
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[incr index] % $stride || [[[$pin instance] cell] name] in $macros} {
+            continue
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set edge [::clock_arrival::active_edge $vertex]
+        if {$edge eq ""} {
+            continue
+        }
+        dict for {clock corners} [::clock_arrival::at_vertex $vertex $edge] {
+            if {[dict exists $corners $corner]} {
+                dict lappend samples $clock [expr {[dict get $corners $corner] * 1e12}]
+            }
+        }
+    }
+    set figures [dict create]
+    dict for {clock times} $samples {
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        dict set figures $clock [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] {}]
+    }
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *] -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            continue
+        }
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            if {[dict exists $figures $clock] && [dict exists $corners $corner]} {
+                set entry [dict get $figures $clock]
+                lset entry 3 [concat [lindex $entry 3] [expr {[dict get $corners $corner] * 1e12}]]
+                dict set figures $clock $entry
+            }
+        }
+    }
+    return $figures
+}
+
+proc report_clocks {label} {
+    foreach corner {slow fast} {
+        dict for {clock entry} [clock_figures $corner] {
+            lassign $entry mean least most srams
+            set line [format "cts: %s %s %-8s insertion %.1f ps, register skew %.1f ps" \
+                $label $corner $clock $mean [expr {$most - $least}]]
+            if {[llength $srams]} {
+                set all_least [tcl::mathfunc::min $least {*}$srams]
+                set all_most [tcl::mathfunc::max $most {*}$srams]
+                append line [format ", all sinks %.1f ps, register files %.1f to %.1f ps" \
+                    [expr {$all_most - $all_least}] [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams]]
+            }
+            puts $line
+        }
+    }
+}
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        puts [format "cts: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+proc count_cells {pattern} {
+    set count 0
+    set area 0.0
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            incr count
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return [list $count $area]
+}
+
+proc standard_cell_area {} {
+    set area 0.0
+    set dbu [[ord::get_db_block] getDefUnits]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        }
+    }
+    return $area
+}
+
+proc legalize {} {
+    set start [clock seconds]
+    detailed_placement
+    check_placement -verbose
+    puts "cts: legalization took [expr {[clock seconds] - $start}] s"
+}
+
+if {$step eq "tree"} {
+    read_sdc $::env(SDC_FILE)
+
+    # Stop on unbuffered signal nets
+    # A constant net such as scan_en is skipped by repair_design, and one net
+    # of 19,000 loads held global routing in its first iteration for hours.
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1000} {
+            error "cts: net [$net getName] has [llength [$net getITerms]] loads and no buffer tree"
+        }
+    }
+
+    # Take the register files off the clock nets
+    # The tree builder gives macros a tree of their own, which clocks them far
+    # ahead of the registers, so they are hung on the register tree afterwards.
+    set sram_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} {
+            continue
+        }
+        foreach pin {rclk wclk} {
+            set iterm [$inst findITerm $pin]
+            lappend sram_pins $iterm [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+    puts "cts: [expr {[llength $sram_pins] / 2}] register file clock pins taken off the clock nets"
+
+    # Build one tree per clock
+    # Dummy loads are left out because the builder finds no master for them
+    # with three Vt libraries loaded (CTS-0118).
+    set start [clock seconds]
+    clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+        -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+    puts "cts: tree synthesis took [expr {[clock seconds] - $start}] s"
+
+    # Hang each register file on the register tree
+    # Each register file gets a buffer of its own, fed from the input net of
+    # the nearest leaf buffer. Its two clock pins load a leaf net with 50 fF,
+    # which made every leaf under the loaded branch late, while the buffer
+    # adds one input pin and lands the register file a few ps ahead of the
+    # registers.
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    set sram_buffer [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+    set sram_count 0
+    foreach {clock_pin net_name} $sram_pins {
+        set sram [$clock_pin getInst]
+        set pin_box [$clock_pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set buffer [$block findInst clkbuf_sram_[$sram getId]]
+        if {$buffer eq "NULL"} {
+            set best ""
+            foreach leaf $leaves {
+                if {![string match *_$net_name [$leaf getName]]} {
+                    continue
+                }
+                lassign [$leaf getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                error "cts: no leaf of $net_name for [$sram getName]"
+            }
+            set source_net [[$best findITerm A] getNet]
+            set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_[$sram getId]]
+            $buffer setLocation $pin_x $pin_y
+            $buffer setPlacementStatus PLACED
+            set buffer_net [odb::dbNet_create $block clknet_sram_[$sram getId]]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $source_net
+            [$buffer findITerm Y] connect $buffer_net
+            incr sram_count
+            puts [format "cts: %s clocked from %s over %s, %.1f um from its leaf" [$sram getName] \
+                [$source_net getName] [$buffer getName] [expr {double($best_distance) / $dbu}]]
+        }
+        $clock_pin connect [[$buffer findITerm Y] getNet]
+    }
+    global_connect
+    legalize
+
+    # Move each register file buffer up the tree until it leads the registers
+    # The target is 10 ps ahead of the mean register arrival at SS. The
+    # buffer's own delay is taken as measured from its present source.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set figures [clock_figures slow 7]
+    foreach buffer [$block getInsts] {
+        if {![string match clkbuf_sram_* [$buffer getName]]} {
+            continue
+        }
+        set source_net [[$buffer findITerm A] getNet]
+        set output_pin [get_pins [$buffer getName]/Y]
+        set arrivals [::clock_arrival::at_vertex [lindex [$output_pin vertices] 0] rise]
+        set clock [lindex [dict keys $arrivals] 0]
+        set target [expr {[lindex [dict get $figures $clock] 0] - 10.0}]
+        set buffer_arrival [expr {[dict get $arrivals $clock slow] * 1e12}]
+        set best_net $source_net
+        set best_error ""
+        set net $source_net
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set net_arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise] $clock slow] * 1e12}]
+            if {$net eq $source_net} {
+                set buffer_delay [expr {$buffer_arrival - $net_arrival}]
+            }
+            set error [expr {abs($net_arrival + $buffer_delay - $target)}]
+            if {$best_error eq "" || $error < $best_error} {
+                set best_net $net
+                set best_error $error
+            }
+            set input [[$driver getInst] findITerm A]
+            if {$input eq "NULL" || ![string match clk* [[$driver getInst] getName]]} {
+                break
+            }
+            set net [$input getNet]
+        }
+        if {$best_net ne $source_net} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $best_net
+        }
+        puts [format "cts: %s fed from %s, %.1f ps from the target" [$buffer getName] [$best_net getName] $best_error]
+    }
+
+    # Measure the trees as built
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_clocks built
+
+    # Balance the trees at their roots
+    # Short trees get a chain of buffers between the port and the root
+    # buffer, placed by the port. This keeps each receive tree inside its
+    # lane region and brings every tree to the insertion of the longest.
+    set delay_buffer [lindex [get_lib_cells $::env(CTS_DELAY_BUFFER)] 0]
+    set figures [clock_figures slow 7]
+    set target 0.0
+    foreach clock $clocks {
+        set target [expr {max($target, [lindex [dict get $figures $clock] 0])}]
+    }
+    puts [format "cts: balancing every tree to %.1f ps at SS" $target]
+    set chains [dict create]
+    foreach round {1 2 3} {
+        set added 0
+        foreach clock $clocks {
+            set shortfall [expr {$target - [lindex [dict get $figures $clock] 0]}]
+            if {$round == 1} {
+                set count [expr {$shortfall > $::env(CTS_BALANCE_PS) ? 1 : 0}]
+            } elseif {[dict exists $chains $clock] && $round == 2} {
+                set per_buffer [dict get $chains $clock step]
+                set count [expr {max(0, int(round($shortfall / $per_buffer)))}]
+            } elseif {[dict exists $chains $clock]} {
+                set per_buffer [dict get $chains $clock step]
+                set count [expr {$shortfall > $per_buffer / 2 ? 1 : 0}]
+            } else {
+                set count 0
+            }
+            set port [$block findBTerm $clock]
+            set port_net [$port getNet]
+            set pin_box [[lindex [$port getBPins] 0] getBBox]
+            set location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu)}]]
+            for {set index 0} {$index < $count} {incr index} {
+                set length [expr {[dict exists $chains $clock] ? [dict get $chains $clock length] : 0}]
+                set name ${clock}_delay_$length
+                insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $delay_buffer \
+                    -buffer_name $name -net_name ${clock}_delay_net_$length -location $location
+                set port_net [$port getNet]
+                dict set chains $clock length [expr {$length + 1}]
+                incr added
+            }
+            if {$count} {
+                dict set chains $clock before [lindex [dict get $figures $clock] 0]
+                dict set chains $clock added $count
+            }
+        }
+        if {!$added} {
+            break
+        }
+        legalize
+        estimate_parasitics -placement
+        set figures [clock_figures slow 7]
+        dict for {clock chain} $chains {
+            if {[dict exists $chain added] && [dict get $chain added]} {
+                set per_buffer [expr {([lindex [dict get $figures $clock] 0] - [dict get $chain before]) / [dict get $chain added]}]
+                if {$per_buffer > 1.0} {
+                    dict set chains $clock step $per_buffer
+                }
+                dict set chains $clock added 0
+            }
+        }
+    }
+    dict for {clock chain} $chains {
+        puts [format "cts: %s root delay of %d buffers, %.1f ps each" $clock [dict get $chain length] [dict get $chain step]]
+    }
+    report_clocks balanced
+
+    write_db $out_dir/6_1_tree.odb
+    puts "cts: wrote $out_dir/6_1_tree.odb"
+}
+
+if {$step eq "shift"} {
+    # Repair hold in shift mode
+    # All six ports carry scan_clk here, so the chains and the shared test
+    # clock are timed as one clock. Only hold is repaired in this mode.
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        puts [format "cts: shift %s hold WNS %.1f ps TNS %.1f ps" $corner \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    set cell_area [standard_cell_area]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -allow_setup_violations
+    legalize
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        puts [format "cts: shift repaired %s setup WNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+            [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    lassign [count_cells hold*] hold_count hold_area
+    puts [format "cts: shift hold buffers %d, %.1f um2, %.2f%% of standard-cell area" \
+        $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+
+    write_db $out_dir/6_2_shift.odb
+    puts "cts: wrote $out_dir/6_2_shift.odb"
+}
+
+if {$step eq "repair"} {
+    # Budget the ports against the built tree
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    report_clocks final
+    report_slack "before repair"
+
+    # Repair setup, then hold, at both corners
+    set start [clock seconds]
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+    puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
+    estimate_parasitics -placement
+    report_slack "after setup repair"
+    set start [clock seconds]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    puts "cts: hold repair took [expr {[clock seconds] - $start}] s"
+    legalize
+    estimate_parasitics -placement
+    report_slack repaired
+
+    # Count hold buffers and Vt shares
+    set cell_area [standard_cell_area]
+    lassign [count_cells hold*] hold_count hold_area
+    puts [format "cts: hold buffers %d, %.1f um2, %.2f%% of standard-cell area" \
+        $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour] && ![string match TAPCELL* $name]} {
+            incr cells
+            if {$flavour eq "SL"} {
+                incr slvt
+            }
+        }
+    }
+    puts [format "cts: SLVT cells %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+    report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report_dir/cts_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/cts_hold.rpt
+
+    write_db $out_dir/6_cts.odb
+    puts "cts: wrote $out_dir/6_cts.odb"
+}

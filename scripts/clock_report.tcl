@@ -1,0 +1,105 @@
+# Clock insertion and skew report
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set odb_file [setting CLOCK_REPORT_ODB build/rtmr/final.odb]
+set insertion_cap [setting INSERTION_CAP_PS 350]
+set skew_cap [setting SKEW_CAP_PS 80]
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set sram_master [setting SRAM_MASTER fakeregfile_128x64]
+set spef_file build/backend/clock_report.spef
+set_thread_count [setting BACKEND_THREADS 2]
+file mkdir [file dirname $spef_file]
+
+# Read the routed database at three corners
+puts "clock_report: reading $odb_file"
+read_db $odb_file
+set liberty_dir $platform_dir/lib/NLDM
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {LVT RVT SLVT} {
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty -corner $corner $liberty_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $liberty_dir/$sram_master.lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+puts "clock_report: extracting parasitics"
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+foreach corner $corners {
+    read_spef -corner $corner $spef_file
+}
+
+# Collect register and register file latencies
+set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+set macro_pins [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "direction == input"] {
+    if {![get_property $pin is_clock]} {
+        continue
+    }
+    dict for {clock by_corner} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        dict for {corner time} $by_corner {
+            dict lappend macro_pins $clock,$corner [expr {$time * 1e12}]
+        }
+    }
+}
+
+# Report each figure against its cap
+set failures 0
+proc check {label value cap} {
+    set verdict [expr {$value <= $cap ? "ok" : "OVER"}]
+    if {$verdict ne "ok"} {
+        incr ::failures
+    }
+    return [format "%s %6.1f ps (cap %s) %s" $label $value $cap $verdict]
+}
+puts [format "%-8s %-3s %9s %9s %9s %9s %9s" clock corner mean least greatest skew all_sinks]
+foreach clock {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
+    if {![dict exists $registers $clock]} {
+        puts "clock_report: $clock reaches no register"
+        incr failures
+        continue
+    }
+    foreach corner $corners {
+        set times {}
+        dict for {pin by_corner} [dict get $registers $clock] {
+            if {[dict exists $by_corner $corner]} {
+                lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set least [tcl::mathfunc::min {*}$times]
+        set greatest [tcl::mathfunc::max {*}$times]
+        set all_times $times
+        if {[dict exists $macro_pins $clock,$corner]} {
+            lappend all_times {*}[dict get $macro_pins $clock,$corner]
+        }
+        set all_skew [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
+        puts [format "%-8s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f" $clock $corner $mean $least $greatest \
+            [expr {$greatest - $least}] $all_skew]
+        puts "  [check insertion [tcl::mathfunc::max {*}$all_times] $insertion_cap]"
+        puts "  [check {register skew} [expr {$greatest - $least}] $skew_cap]"
+        puts "  [check {all-sink skew} $all_skew $skew_cap]"
+    }
+}
+
+if {$failures} {
+    puts "clock_report: $failures figures over their caps"
+    exit 1
+}
+puts "clock_report: every figure within its cap"
