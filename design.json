@@ -28,34 +28,111 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "axi_clk", "period_ns": 1.882353, "target_ns": 1.882353},
-    {"port": "rx_clk0", "period_ns": 2.1875, "target_ns": 2.1875},
-    {"port": "rx_clk1", "period_ns": 2.1875, "target_ns": 2.1875},
-    {"port": "rx_clk2", "period_ns": 2.1875, "target_ns": 2.1875},
-    {"port": "rx_clk3", "period_ns": 2.1875, "target_ns": 2.1875}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.882353,
+      "target_ns": 1.882353
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 2.1875,
+      "target_ns": 2.1875
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 2.1875,
+      "target_ns": 2.1875
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 2.1875,
+      "target_ns": 2.1875
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 2.1875,
+      "target_ns": 2.1875
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false},
-    {"port": "rx_rst_n0", "active": "low", "sync": false},
-    {"port": "rx_rst_n1", "active": "low", "sync": false},
-    {"port": "rx_rst_n2", "active": "low", "sync": false},
-    {"port": "rx_rst_n3", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rtmr_tb",
-    "files": ["tb/rtmr_tb.sv"],
+    "files": [
+      "tb/rtmr_tb_model.sv",
+      "tb/rtmr_tb_traffic.sv",
+      "tb/rtmr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=fullrate",
+      "+test=resets",
+      "+test=lanemap",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=txskew",
+      "+test=registers",
+      "+test=lineerrors"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rtmr_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_lane_block_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_block_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
