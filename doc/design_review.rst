@@ -27,24 +27,25 @@ First review
      - The syndrome snapshot, locators, evaluator terms and root masks are
        kept in two banks, selected by a bank bit that travels with the
        block.
-     - Bench run ``dr1``: errors in words 13 to 15 of block k, block k+1
-       clean or damaged differently, at 16-cycle and line-rate spacing.
+     - Bench runs ``lineerrors`` (words 13 to 15 of block k damaged, block
+       k+1 clean or damaged differently) and ``fullrate`` (model cases at
+       16-cycle spacing).
    * - DR-2
      - high
      - With no idle words on the line nothing can be deleted, so a far end
        100 ppm fast overflows the eight-block buffer in about 2 ms.
      - The line carries idle words between blocks. Block align drops them
        and the gearbox inserts them (see R-1 for the final rule).
-     - Bench run ``ppm``: far end at +5,600 and -5,600 ppm and with
-       spread spectrum, long enough to overflow the buffer without
-       deletion.
+     - Bench runs ``ppm_fast`` and ``ppm_slow``: far end at +5,600 and
+       -5,600 ppm and with spread spectrum, long enough to overflow the
+       buffer without deletion.
    * - DR-3
      - medium
      - Releasing a group's lanes in one cycle does not put block k in the
        same transmit word slot when the lanes' ready patterns differ.
      - Group control starts block k on every lane of a group at the same
        transmit word count, with idle words up to it.
-     - Bench run ``skew``: one lane's ready pattern offset by one cycle.
+     - Bench run ``txskew``: one lane's ready pattern a cycle behind.
    * - DR-4
      - medium
      - Two solvers do not halve the solver time if the loop takes two
@@ -66,7 +67,7 @@ First review
        replaces the epoch bit of the plan (see R-6). An ALIGN block held
        while all slots fill behind it is dropped and the group hunts again.
      - Bench run ``lanemap``: a lane map write with an ALIGN block in
-       flight on one lane of a skewed group.
+       flight on the late lane of a skewed group.
    * - DR-7
      - medium
      - ``axi_clk`` is ``core_clk``/2, so the core domain saw each request
@@ -75,8 +76,9 @@ First review
      - ``rtmr_regs`` follows the ``axi_clk`` phase and applies each access
        in one core cycle. Core events are held until the next ``axi_clk``
        edge.
-     - Bench run ``regs``: a clear on the cycle of an increment, log pops
-       under traffic, reads in the first cycle after each reset.
+     - Bench runs ``registers`` (a clear around an increment, log pops
+       under traffic) and ``resets`` (reads in the first cycle after each
+       reset).
    * - DR-8
      - medium
      - In shift mode all six clock ports carry one clock, so receive FIFO
@@ -129,7 +131,7 @@ Second reading
      - The link source must send at least two idle words after at most 13
        blocks, and the gearbox at least one. The block can then delete one
        word in 158, which covers 6,300 ppm.
-     - Bench run ``ppm``.
+     - Bench runs ``ppm_fast`` and ``ppm_slow``.
    * - R-2
      - high
      - One trit error in a START symbol hid the block, since block align
@@ -139,8 +141,8 @@ Second reading
        symbols are IDLE, and otherwise starts a block. A damaged symbol 0 is
        taken as ALIGN on the 64th block after the last ALIGN. Four
        mismatches in a row drop lock.
-     - Bench run ``linefault``: a trit error in the START symbol of a
-       locked lane.
+     - Bench run ``lineerrors``: a trit error in the START symbol of each
+       locked lane, and in an ALIGN symbol.
    * - R-3
      - medium
      - Outputs were held to 30 ps after the block's own mean register clock,
@@ -169,8 +171,8 @@ Second reading
        lane of the group has had a word accepted. Each count then starts at
        its lane's next accepted word after a cycle in which no lane took a
        word, so that all lanes count from the same PHY word.
-     - Bench run ``lanemap``: lanes 2 and 3 start 1,000 words late, then
-       3+1.
+     - Bench run ``txskew``: the PHY of lanes 2 and 3 starts 1,000 words
+       late, then the map changes.
    * - R-6
      - high
      - After a receive reset, an old ALIGN block still in the FEC pipeline
@@ -180,4 +182,5 @@ Second reading
      - Losing lock flushes the lane's whole FEC pipeline in the same cycle,
        so no block from before the loss reaches the deskew buffer. No epoch
        bit is needed.
-     - Bench run ``resets``: a receive reset just after an ALIGN block.
+     - Bench runs ``lineerrors`` (a receive reset just after an ALIGN
+       block) and ``lanemap`` (two writes in quick succession).

@@ -47,6 +47,10 @@ Design area                          20,308 um2      20,308 um2
 SLVT share                                           9.8%
 ===================================  ==============  ==============
 
+``make place`` in a fresh copy of the tree, with no build folder, took
+24 min 17 s from synthesis to the placed database and gave the same
+figures.
+
 Hold, routing overflow and DRC were not measured, since there is no clock
 tree or routing yet. The placement target of -47 ps is met after the
 repair, but not before it on this RTL. The reset tree and the counter path
