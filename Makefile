@@ -49,7 +49,7 @@ latency:
 -include flow/flow.mk
 
 # Everything that CI runs, with a closing count of steps
-CI_STEPS := model-test cases-check lint bench place early floorplan-check
+CI_STEPS := model-test cases-check lint bench mutants latency place early floorplan-check
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
