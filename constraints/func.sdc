@@ -60,25 +60,6 @@ set_input_delay {*}$axi_outside -min 0 $north_inputs
 set_output_delay {*}$axi_outside -max 941 $north_outputs
 set_output_delay {*}$axi_outside -min 0 $north_outputs
 
-# Neighbour clock trees
-# The PHY wrapper and the management controller capture on trees balanced to
-# 350 ps. Once this block has its own tree, the east and north ports are also
-# timed against that edge, on top of the budgets above. Before the tree the
-# source edge is the only reference, so these extra checks are skipped.
-set neighbour_insertion 350
-if {[llength $core_outside] > 2} {
-    set_output_delay -clock core_clk -add_delay -max [expr {376 - $neighbour_insertion}] $tx_outputs
-    set_output_delay -clock core_clk -add_delay -min [expr {-30 - $neighbour_insertion}] $tx_outputs
-    set_input_delay -clock core_clk -add_delay -max [expr {424 + $neighbour_insertion}] [get_ports tx_ready*]
-    set_input_delay -clock core_clk -add_delay -min [expr {0 + $neighbour_insertion}] [get_ports tx_ready*]
-}
-if {[llength $axi_outside] > 2} {
-    set_input_delay -clock axi_clk -add_delay -max [expr {941 + $neighbour_insertion}] $north_inputs
-    set_input_delay -clock axi_clk -add_delay -min [expr {0 + $neighbour_insertion}] $north_inputs
-    set_output_delay -clock axi_clk -add_delay -max [expr {941 - $neighbour_insertion}] $north_outputs
-    set_output_delay -clock axi_clk -add_delay -min [expr {0 - $neighbour_insertion}] $north_outputs
-}
-
 # Reset ports
 # Every reset port is asynchronous and enters its own rtmr_reset_sync. The
 # input delay on the domain clock only gives the port an arrival, so that the

@@ -149,10 +149,11 @@ Second reading
        but the PHY captures on a tree of 350 ps. With registers at 250 ps an
        output may change 70 ps after its clock and still miss hold at the
        PHY by 60 ps.
-     - The functional constraints also time the east and north ports
-       against an outside clock with the neighbours' 350 ps insertion, at
-       every corner, beside the locked budgets.
-     - Sign-off timing in functional mode.
+     - Open. A first form, a second output and input delay with
+       ``-add_delay`` on the same clock, replaced the reference-pin budget
+       in OpenSTA after the tree, so it was taken out again. The next form
+       is a clock of its own with the neighbours' 350 ps latency.
+     - None yet. Sign-off timing in functional mode once the check is in.
    * - R-4
      - high
      - A reset that asserts asynchronously reaches some D inputs before a

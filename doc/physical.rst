@@ -223,12 +223,12 @@ in ``rx_clkN``, and from the FIFO words to core_clk has a
 shift mode the same D paths carry no data, because ``scan_en`` selects SI on
 every flip-flop, so their hold checks are cut to avoid hold buffers.
 
-Once the tree is built, the func SDC also times the east and north ports
-against the neighbours' trees, which capture 350 ps after the source edge.
-These checks are added to the budgets above with ``-add_delay``. For
-``tx_dataN`` and ``tx_validN`` the data must then hold until 380 ps after
-the source edge, which the block's own 250 to 300 ps tree does not reach
-without delay on the output paths.
+The PHY wrapper and the controller capture on trees balanced to 350 ps, so
+``tx_dataN`` and ``tx_validN`` must hold until 380 ps after the source edge,
+which the block's own 250 to 300 ps tree does not reach without delay on the
+output paths. The func SDC does not check this yet. A first form, with a
+second delay on the same clock added by ``-add_delay``, replaced the
+reference-pin budget in OpenSTA after the tree and was taken out.
 
 Main sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
