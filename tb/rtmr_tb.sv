@@ -467,7 +467,7 @@ module rtmr_tb;
     t.monitor_on = 1;
     t.regroup_sources(0, $realtime);
     for (int l = 0; l < 4; l++)
-      t.log_offset[l] = 0;
+      t.new_segment(l, 0);
     t.note("traffic started in 2+2");
   endtask
 
@@ -494,7 +494,7 @@ module rtmr_tb;
   task automatic final_checks();
     logic [31:0] value;
     int count;
-    drain_traffic(40000);
+    drain_traffic(6000);
     check_counters();
     drain_log(count);
     t.check_log_complete();
@@ -543,8 +543,9 @@ module rtmr_tb;
     run_blocks(480, 1);
 
     // Stall the PHY of lanes 0 and 1 for 54 words, two blocks before an ALIGN block. Their deskew
-    // buffers then hold about six blocks, so the ALIGN block goes into one of the last slots. The
-    // backlog drains only by idle deletion, so this comes just before the end of the run.
+    // buffers then hold six or seven blocks as the ALIGN block arrives, so it goes into one of the
+    // last slots. The backlog drains only by idle deletion, so this comes just before the end of
+    // the run.
     wait_before_align(0, 2);
     measured = t.block_cycles[0].size() - 1;
     for (int l = 0; l < 2; l++) begin
@@ -914,7 +915,11 @@ module rtmr_tb;
     end
     t.note("lane map rewritten at eight block positions before an ALIGN block");
 
-    // Write twice in quick succession
+    // Write twice in quick succession, then run 1+3 with lane 3 about five blocks ahead of lanes 1
+    // and 2, near the most skew that eight deskew slots can take
+    t.lane_skew[1] = 130.0;
+    t.lane_skew[2] = 130.0;
+    t.lane_skew[3] = 0.0;
     write_register(REG_LANE_MAP, 32'h1);
     write_register(REG_LANE_MAP, 32'h2);
     for (int l = 0; l < 4; l++)
@@ -922,6 +927,8 @@ module rtmr_tb;
     t.regroup_sources(2, $realtime);
     t.note("lane map written twice in a row, 3+1 then 1+3");
     wait_aligned(8, 6000, "after two quick writes");
+    t.note($sformatf("blocks held by lanes 1 to 3: %0d, %0d, %0d", t.sent[1].size() - t.next_seq[1],
+                     t.sent[2].size() - t.next_seq[2], t.sent[3].size() - t.next_seq[3]));
     expect_register(REG_LANE_MAP, 32'h2, "LANE_MAP");
     read_register(REG_EVENTS, value);
     write_register(REG_EVENTS, value);
@@ -1199,7 +1206,7 @@ module rtmr_tb;
     drain_log(count);
     t.log_stray[2] = 0;
     t.log_next[2] = t.sent[2].size();
-    t.log_offset[2] = -1;
+    t.new_segment(2, -1);
     for (int k = 0; k < 4; k++) begin
       write_register(counter_address(2, k), 32'h0);
       t.counter_min[2][k] = 0;

@@ -103,7 +103,8 @@ package rtmr_tb_traffic;
     longint          counter_min [4][4];
     longint          counter_max [4][4];
     int              log_next [4];
-    int              log_offset [4];
+    int              segment_start [4][$];
+    int              segment_offset [4][$];
     bit              log_stray [4];
     int              entries_popped = 0;
     longint          slot_of_key [4][longint];
@@ -181,7 +182,7 @@ package rtmr_tb_traffic;
         resync_time[l] = 0.0;
         forget_counters(l);
         log_next[l] = 0;
-        log_offset[l] = -1;
+        new_segment(l, -1);
         log_stray[l] = 0;
         delivered_blocks[l] = 0;
         most_in_flight[l] = 0;
@@ -202,7 +203,7 @@ package rtmr_tb_traffic;
         output_ignore[l] = 0;
       end
 
-      // Lanes differ by a few tens of ppm and start apart, as after the far end's own deskew
+      // Lanes of a group share the far end's clock within a few tens of ppm, and start apart
       rx_ppm[1] = 20.0;
       rx_ppm[2] = -15.0;
       rx_ppm[3] = 35.0;
@@ -807,6 +808,7 @@ package rtmr_tb_traffic;
       int lane;
       int kind;
       int offset;
+      int segment;
       if (entry[30:20] != 0)
         fail($sformatf("log entry %h has reserved bits set", entry));
       lane = int'(entry[17:16]);
@@ -826,13 +828,14 @@ package rtmr_tb_traffic;
           fail($sformatf("log entry %h: %s was due, of kind %0d", entry, block_name(lane, s), log_kind(lane, s)));
         end
         offset = (s - int'(entry[15:0])) & 16'hffff;
-        if (log_offset[lane] >= 0 && offset != log_offset[lane]) begin
+        segment = segment_of(lane, s);
+        if (segment_offset[lane][segment] >= 0 && offset != segment_offset[lane][segment]) begin
           if (sent[lane][s].lost)
             continue;
           fail($sformatf("log entry %h: block number %0d for %s, expected %0d", entry, entry[15:0],
-                         block_name(lane, s), (s - log_offset[lane]) & 16'hffff));
+                         block_name(lane, s), (s - segment_offset[lane][segment]) & 16'hffff));
         end
-        log_offset[lane] = offset;
+        segment_offset[lane][segment] = offset;
         log_next[lane] = s + 1;
         entries_popped++;
         return;
@@ -854,7 +857,24 @@ package rtmr_tb_traffic;
       resync_inflight[lane] = inflight;
       resync_time[lane] = when;
       if (flushed)
-        log_offset[lane] = -1;
+        new_segment(lane, -1);
+    endfunction
+
+    // Log block numbers run at a fixed offset from the bench's block index between two flushes of a
+    // lane, and a flush starts a segment whose offset is learnt from its first entry. Entries of
+    // blocks from before a flush can still be in the log after it.
+    function void new_segment(int lane, int offset);
+      segment_start[lane].push_back(sent[lane].size());
+      segment_offset[lane].push_back(offset);
+    endfunction
+
+    function int segment_of(int lane, int seq);
+      int found;
+      found = 0;
+      for (int n = 0; n < segment_start[lane].size(); n++)
+        if (segment_start[lane][n] <= seq)
+          found = n;
+      return found;
     endfunction
 
     static function bit same_group(int map, int lane, int other);
