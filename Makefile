@@ -7,7 +7,7 @@ JOBS ?= 4
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help cases cases-check model-test lint bench mutants latency ci clean
+.PHONY: help cases cases-check model-test lint bench mutants latency ci clean signoff
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -47,6 +47,11 @@ latency:
 	$(PYTHON) scripts/corr_latency.py
 
 -include flow/flow.mk
+-include flow/backend.mk
+
+# Whole sign-off from a clean checkout to GDS
+signoff: finish clock-report
+	signoff run signoff/rtmr.toml -j $(JOBS)
 
 # Everything that CI runs, with a closing count of steps
 CI_STEPS := model-test cases-check lint bench mutants latency place early floorplan-check

@@ -95,9 +95,9 @@ $(RTMR_OUT)/final.gds: $(RTMR_OUT)/final.odb
 	    > $(LOGS)/gds.log 2>&1
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(RTMR_OUT)/final.def \
 	    -rd in_files="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
-	    -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	    -rd seal_file="" -rd out_file=$(RTMR_OUT)/final_new.gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
-	mv $@.new $@
+	mv $(RTMR_OUT)/final_new.gds $@
 	@echo "finish: wrote $@"
 
 # Hand-off views, each corner in its own session

@@ -10,8 +10,13 @@ set block [ord::get_db_block]
 
 # Fill the rows
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to the wires above them. Each Vt needs its own, since the placer
+# matches the implant of the neighbouring cells (DPL-0050).
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
@@ -36,14 +41,32 @@ write_def $out_dir/final.def
 puts "finish: wrote $out_dir/9_final.odb, $out_dir/final.odb and $out_dir/final.def"
 
 # Count the cells
+set dbu [$block getDefUnits]
 set fillers 0
 set cells 0
+set slvt 0
+set cell_area 0.0
+set hold_count 0
+set hold_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[string match FILLER* [$master getName]]} {
+    set name [$master getName]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match FILLER* $name]} {
         incr fillers
-    } elseif {![$master isBlock]} {
+    } elseif {![$master isBlock] && ![string match TAPCELL* $name]} {
         incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match *_SL $name]} {
+            incr slvt
+        }
+        if {[string match hold* [$inst getName]]} {
+            incr hold_count
+            set hold_area [expr {$hold_area + $area}]
+        }
     }
 }
-puts "finish: $cells cells and $fillers fillers"
+puts [format "finish: %d cells, %.1f um2, and %d fillers" $cells $cell_area $fillers]
+puts [format "finish: SLVT cells %d, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
+puts [format "finish: hold buffers %d, %.1f um2, %.2f%% of standard-cell area" $hold_count $hold_area \
+    [expr {100 * $hold_area / $cell_area}]]

@@ -92,7 +92,7 @@ if {$step eq "detailed"} {
     if {[file exists $report_dir/route_drc.rpt]} {
         set report [open $report_dir/route_drc.rpt]
         foreach line [split [read $report] "\n"] {
-            if {[string match "violation type*" $line]} {
+            if {[string match "violation type*" [string trim $line]]} {
                 incr violations
             }
         }

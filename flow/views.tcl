@@ -15,6 +15,7 @@ read_db $out_dir/final.odb
 # The views are written one corner a session, because with several corners
 # loaded the fast view takes the slow clock-to-output.
 proc read_corner {corner} {
+    suppress_message STA 1212
     foreach vt {LVT RVT SLVT} {
         read_liberty $::liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
         read_liberty $::liberty_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz

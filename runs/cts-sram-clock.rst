@@ -25,19 +25,19 @@ therefore measures the buffer delay once and moves each buffer up the tree
 to the net that brings its register file closest to 10 ps ahead of the mean
 register arrival at SS. Seven went up one level and one went up three.
 
-================================  ========  ========  =============  ================
-Register files hung on (SS)       Register  All-sink  Register files Register mean
-                                  skew      skew      vs mean
-================================  ========  ========  =============  ================
-Leaf net, standin placement       41 ps     45 ps     +16 to +27 ps  288 ps
-Leaf input net                    64 ps     64 ps     -5 to +12 ps   291 ps
-Own buffer on the leaf input net  24 ps     61 ps     +31 to +48 ps  290 ps
-Own buffer, moved up the tree     30 ps     35 ps     -19 to +2 ps   291 ps
-================================  ========  ========  =============  ================
+=================================  ========  ========  ==============  =============
+Register files hung on (SS)        Register  All-sink  Register files  Register mean
+                                   skew      skew      vs mean
+=================================  ========  ========  ==============  =============
+Leaf net, standin placement        41 ps     45 ps     +16 to +27 ps   288 ps
+Leaf input net                     64 ps     64 ps     -5 to +12 ps    291 ps
+Own buffer on the leaf input net   24 ps     61 ps     +31 to +48 ps   290 ps
+Own buffer, moved up the tree      30 ps     35 ps     -19 to +2 ps    291 ps
+=================================  ========  ========  ==============  =============
 
 At FF the last run gives 21 ps of register skew, 25 ps over all sinks, and
 register files 2 to 16 ps ahead of the registers. The first row comes from
-a legalized copy of an earlier global placement, the others from
-``build/rtmr/5_place.odb`` (two successive placements, the last row from the
-second). All figures are at placement with the clock
-wires estimated on M5. The routed figures are in the clock report.
+a legalized copy of an earlier global placement, and the others from two
+successive versions of ``build/rtmr/5_place.odb`` (the last row from the
+second). All figures are at placement, with the clock wires estimated on
+M5. The routed figures will come from ``scripts/clock_report.tcl``.

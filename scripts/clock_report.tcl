@@ -22,6 +22,7 @@ read_db $odb_file
 set liberty_dir $platform_dir/lib/NLDM
 set corners {SS TT FF}
 define_corners {*}$corners
+suppress_message STA 1212
 foreach corner $corners {
     foreach vt {LVT RVT SLVT} {
         read_liberty -corner $corner $liberty_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
