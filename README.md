@@ -12,8 +12,8 @@ error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 ![Placed block: four lane bands, lane 0 in the south, and the register file columns](doc/img/placement.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-placement are complete; the clock trees and routing are in progress, and no
-whole sign-off run has been made yet.
+placement are complete, and a first routed database with a GDS exists, but
+no whole sign-off run has been made yet.
 
 ## Targets and results
 
@@ -33,12 +33,24 @@ Figures come from the runs named, on the commit that adds this table
 | Starting utilization | 54% | 53.9% (59.9% placed) | `make floorplan`, `make place` |
 | SLVT share | 28% of cells or less | 9.8% placed | `make place` |
 | Early sign-off of the placed database | nothing failing | PARTIAL, nothing failing | `make early` |
-| Insertion delay, every clock | 350 ps or less | six trees 291 to 300 ps at SS | [cts-balance](runs/cts-balance.rst) |
-| Setup and hold, both modes, SS and FF, hold at TT | met | not yet measured on a routed block | |
-| Hold-buffer area | 8% of cell area or less | not yet measured | |
-| Skew within a domain | 80 ps or less | not yet measured on a routed block | |
+| Insertion delay, every clock | 350 ps or less | 255.9 ps (core_clk mean) to 290 ps at SS, routed and extracted | `scripts/clock_report.tcl` ([route-first](runs/route-first.rst)) |
+| Skew within a domain | 80 ps or less | core_clk registers 30.3 ps, all sinks 37.7 ps at SS | same |
+| Trees balanced to a common insertion | within 30 ps | 34.5 ps at SS, 19 ps at TT, 9 ps at FF | same |
+| Hold-buffer area | 8% of cell area or less | 1.09% (2,783 buffers, 202.9 um2) | [route-first](runs/route-first.rst) |
+| SLVT share, routed | 28% of cells or less | 11.3% | same |
+| Global route overflow | none | 0 | [grt-first](runs/grt-first.rst) |
+| Detailed route | no violation | 0 router violations | [route-first](runs/route-first.rst) |
+| Setup at SS after global route repair | met | -9.1 ps, one endpoint | [grt-first](runs/grt-first.rst) |
+| Hold at FF, functional | met | -177.1 ps on port paths, from a constraint since removed | [grt-first](runs/grt-first.rst) |
+| Hold at FF, shift | met | +5.0 ps | [route-first](runs/route-first.rst) |
+| Setup and hold, both modes, every corner, by sign-off | met | not yet run | |
 | Static IR drop | 2% per rail | not yet run | |
-| Signal routing | M1 to M7, power on M8 and M9 | set in the flow; not yet routed | |
+| DRC and LVS of the GDS | clean | not yet run | |
+
+The routed database was built from an earlier placement of the same flow,
+before the last changes to group control, the testbench and the functional
+SDC, and its SDC still held the neighbour checks described under open
+items. It has not been rebuilt from this commit.
 
 ## Using the project
 
@@ -60,6 +72,8 @@ counts as signed off.
 | `make place` | Synthesis, floorplan, power grid, scan, placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | Floorplan and scan targets on the placed database |
+| `make route`, `make finish` | Clock trees, routing, fill and GDS |
+| `make signoff` | Rebuild to GDS and run the whole sign-off (not yet run) |
 
 `make ci` takes about 45 minutes on 15 cores, most of it in synthesis and
 placement.
@@ -76,4 +90,17 @@ placement.
 
 ## Open items
 
-Unmet checks stand in `signoff/pending` and `tb/pending` with their figures.
+Unmet checks stand in `signoff/pending` with their figures. Beyond those:
+
+- The outputs are timed only against this block's own mean register clock.
+  The check against the neighbours' 350 ps trees (outputs must hold until
+  380 ps after the source edge) is not in the SDC. A first form replaced
+  the reference-pin budget in OpenSTA and was taken out.
+- The shift-mode hold cuts in `constraints/shift.sdc` rest on the scan
+  multiplexer selecting SI while `scan_en` is 1. No proof or assertion of
+  that has been written yet, and the scan shift simulation does not exist
+  yet.
+- The six trees spread 34.5 ps at SS against the 30 ps target.
+- The cell count is about 2.4 times the 50,000 estimate.
+- No coverage run, four-state reset simulation, IR drop, DRC, LVS or whole
+  sign-off run has been made.
