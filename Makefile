@@ -7,7 +7,7 @@ JOBS ?= 4
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help cases cases-check model-test lint bench mutants latency ci clean signoff
+.PHONY: help cases cases-check model-test lint bench mutants latency ci clean signoff block-figures
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -49,9 +49,25 @@ latency:
 -include flow/flow.mk
 -include flow/backend.mk
 
-# Whole sign-off from a clean checkout to GDS
-signoff: finish clock-report
-	signoff run signoff/rtmr.toml -j $(JOBS)
+# Routed block figures that the sign-off command does not measure
+block-figures: $(RTMR_OUT)/final.odb
+	openroad -no_init -no_splash -exit scripts/block_figures.tcl
+
+# Whole sign-off from a clean checkout to GDS, then the project's own checks
+SIGNOFF_SCRIPTS := clock-report block-figures latency
+signoff: finish views
+	@passed=0; failed=0; failures=""; \
+	echo "signoff: signoff run signoff/rtmr.toml"; \
+	if signoff run signoff/rtmr.toml -j $(JOBS) --record; then passed=$$((passed+1)); \
+	else failed=$$((failed+1)); failures="$$failures signoff"; fi; \
+	for step in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: step $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "signoff: failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Everything that CI runs, with a closing count of steps
 CI_STEPS := model-test cases-check lint bench mutants latency place early floorplan-check

@@ -43,22 +43,30 @@ foreach lane {0 1 2 3} {
     set_input_delay -clock rx_clk$lane -min 120 [get_ports rx_data$lane*]
 }
 
+# Neighbour trees
+# The PHY wrapper and the management controller capture on trees of 350 ps
+# at SS, and this block's registers sit at 250 ps or more. Output hold and
+# input setup at these edges therefore count from 100 ps after the block's
+# own mean arrival. The offset is kept at every corner, which is pessimistic
+# at FF, where both trees are shorter.
+set neighbour_offset 100
+
 # East edge, transmit lanes
 set core_outside [at_mean_arrival core_clk]
 set tx_outputs [get_ports {tx_data* tx_valid*}]
 set_output_delay {*}$core_outside -max 376 $tx_outputs
-set_output_delay {*}$core_outside -min -30 $tx_outputs
-set_input_delay {*}$core_outside -max 424 [get_ports tx_ready*]
+set_output_delay {*}$core_outside -min [expr {-30 - $neighbour_offset}] $tx_outputs
+set_input_delay {*}$core_outside -max [expr {424 + $neighbour_offset}] [get_ports tx_ready*]
 set_input_delay {*}$core_outside -min 0 [get_ports tx_ready*]
 
 # North edge, management and scan ports
 set axi_outside [at_mean_arrival axi_clk]
 set north_inputs [get_ports {s_axi_* scan_in*} -filter "direction == input"]
 set north_outputs [get_ports {s_axi_* scan_out*} -filter "direction == output"]
-set_input_delay {*}$axi_outside -max 941 $north_inputs
+set_input_delay {*}$axi_outside -max [expr {941 + $neighbour_offset}] $north_inputs
 set_input_delay {*}$axi_outside -min 0 $north_inputs
 set_output_delay {*}$axi_outside -max 941 $north_outputs
-set_output_delay {*}$axi_outside -min 0 $north_outputs
+set_output_delay {*}$axi_outside -min [expr {0 - $neighbour_offset}] $north_outputs
 
 # Reset ports
 # Every reset port is asynchronous and enters its own rtmr_reset_sync. The

@@ -149,11 +149,13 @@ Second reading
        but the PHY captures on a tree of 350 ps. With registers at 250 ps an
        output may change 70 ps after its clock and still miss hold at the
        PHY by 60 ps.
-     - Open. A first form, a second output and input delay with
-       ``-add_delay`` on the same clock, replaced the reference-pin budget
-       in OpenSTA after the tree, so it was taken out again. The next form
-       is a clock of its own with the neighbours' 350 ps latency.
-     - None yet. Sign-off timing in functional mode once the check is in.
+     - The functional SDC counts output hold and input setup at the east
+       and north edges from 100 ps after the block's mean register arrival
+       (350 ps at the neighbour against 250 ps or more here). A first form,
+       a second delay with ``-add_delay`` on the same clock, replaced the
+       reference-pin budget in OpenSTA after the tree, so the offset is now
+       folded into the one delay of each port.
+     - Sign-off timing in functional mode (output hold at SS, TT and FF).
    * - R-4
      - high
      - A reset that asserts asynchronously reaches some D inputs before a

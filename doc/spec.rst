@@ -197,7 +197,10 @@ packs each into 16 words of 64 bits. It has two states.
   mismatches in a row drop lock.
 
 Lock is also dropped on a receive FIFO overflow, on a receive reset, on a
-core reset and on every lane map write. Losing lock flushes the lane: the
+core reset and on every lane map write. An overflow while the lane hunts
+changes nothing in hunt, but words are still lost. Block align may then
+lock on a START that was sent ahead of the lost words, and the block that
+spans the gap is counted and logged as uncorrectable. Losing lock flushes the lane: the
 block in progress in block align, every block in the FEC pipeline and the
 correction buffer, and the lane's deskew buffer are discarded in the same
 cycle, and the lane's group returns to hunt. Blocks already handed to the

@@ -275,12 +275,16 @@ if {$step eq "tree"} {
     # Short trees get a chain of buffers between the port and the root
     # buffer, placed by the port. This keeps each receive tree inside its
     # lane region and brings every tree to the insertion of the longest.
+    # Routed and extracted, the spread-out core_clk tree comes out about 35 ps
+    # below this estimate and the chains at the ports about 7 ps, so the
+    # short trees are aimed below the longest by the difference.
     set delay_buffer [lindex [get_lib_cells $::env(CTS_DELAY_BUFFER)] 0]
     set figures [clock_figures slow 7]
     set target 0.0
     foreach clock $clocks {
         set target [expr {max($target, [lindex [dict get $figures $clock] 0])}]
     }
+    set target [expr {$target - $::env(CTS_ROUTED_OFFSET_PS)}]
     puts [format "cts: balancing every tree to %.1f ps at SS" $target]
     set chains [dict create]
     foreach round {1 2 3} {

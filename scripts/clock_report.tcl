@@ -10,6 +10,7 @@ proc setting {name default} {
 set odb_file [setting CLOCK_REPORT_ODB build/rtmr/final.odb]
 set insertion_cap [setting INSERTION_CAP_PS 350]
 set skew_cap [setting SKEW_CAP_PS 80]
+set balance_cap [setting BALANCE_CAP_PS 30]
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
 set sram_master [setting SRAM_MASTER fakeregfile_128x64]
 set spef_file build/backend/clock_report.spef
@@ -62,6 +63,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" 
 
 # Report each figure against its cap
 set failures 0
+set means [dict create]
 proc check {label value cap} {
     set verdict [expr {$value <= $cap ? "ok" : "OVER"}]
     if {$verdict ne "ok"} {
@@ -91,12 +93,23 @@ foreach clock {core_clk axi_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
             lappend all_times {*}[dict get $macro_pins $clock,$corner]
         }
         set all_skew [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
+        dict lappend means $corner $mean
         puts [format "%-8s %-3s %9.1f %9.1f %9.1f %9.1f %9.1f" $clock $corner $mean $least $greatest \
             [expr {$greatest - $least}] $all_skew]
         puts "  [check insertion [tcl::mathfunc::max {*}$all_times] $insertion_cap]"
         puts "  [check {register skew} [expr {$greatest - $least}] $skew_cap]"
         puts "  [check {all-sink skew} $all_skew $skew_cap]"
     }
+}
+
+# Compare the trees' mean insertions
+foreach corner $corners {
+    if {![dict exists $means $corner]} {
+        continue
+    }
+    set values [dict get $means $corner]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    puts "$corner [check {spread of the tree means} $spread $balance_cap]"
 }
 
 if {$failures} {
