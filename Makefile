@@ -7,7 +7,7 @@ JOBS ?= 4
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help cases cases-check model-test lint bench mutants latency ci clean signoff block-figures
+.PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -43,6 +43,9 @@ bench:
 mutants:
 	signoff run signoff/rtmr.toml --only mutants --out build/signoff-mutants
 
+coverage:
+	signoff run signoff/rtmr.toml --only coverage --out build/signoff-coverage
+
 latency:
 	$(PYTHON) scripts/corr_latency.py
 
@@ -70,7 +73,7 @@ signoff: finish views
 	[ $$failed -eq 0 ]
 
 # Everything that CI runs, with a closing count of steps
-CI_STEPS := model-test cases-check lint bench mutants latency place early floorplan-check
+CI_STEPS := model-test cases-check lint bench mutants coverage latency place early floorplan-check
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -202,10 +202,11 @@ repair, so that the budgets follow the tree.
 Ports                  Mode   Delay (min, max)    Reference
 =====================  =====  ==================  ====================================
 ``rx_dataN``           func   120, 875 ps in      ``rx_clkN`` at the pin
-``tx_dataN``,          func   -30, 376 ps out     ``core_clk``, mean register arrival
+``tx_dataN``,          func   -130, 376 ps out    ``core_clk``, mean register arrival
 ``tx_validN``
-``tx_readyN``          func   0, 424 ps in        ``core_clk``, mean register arrival
-AXI and scan ports     func   0, 941 ps           ``axi_clk``, mean register arrival
+``tx_readyN``          func   0, 524 ps in        ``core_clk``, mean register arrival
+AXI and scan inputs    func   0, 1041 ps in       ``axi_clk``, mean register arrival
+AXI and scan outputs   func   -100, 941 ps out    ``axi_clk``, mean register arrival
 Reset ports            func   941 ps bound        Own domain clock, asynchronous,
                                                   no hold check
 Every port             shift  0, 941 ps           ``scan_clk``, mean register arrival
@@ -223,12 +224,16 @@ in ``rx_clkN``, and from the FIFO words to core_clk has a
 shift mode the same D paths carry no data, because ``scan_en`` selects SI on
 every flip-flop, so their hold checks are cut to avoid hold buffers.
 
-The PHY wrapper and the controller capture on trees balanced to 350 ps, so
-``tx_dataN`` and ``tx_validN`` must hold until 380 ps after the source edge,
-which the block's own 250 to 300 ps tree does not reach without delay on the
-output paths. The func SDC does not check this yet. A first form, with a
-second delay on the same clock added by ``-add_delay``, replaced the
-reference-pin budget in OpenSTA after the tree and was taken out.
+The PHY wrapper and the controller capture on trees balanced to 350 ps,
+while this block's registers sit at 250 ps or more at SS. Output hold and
+input setup at the east and north edges are therefore counted from 100 ps
+after the block's own mean register arrival: ``tx_dataN`` and ``tx_validN``
+take -130 ps as their minimum output delay, ``tx_readyN`` 524 ps as its
+maximum input delay, the AXI outputs -100 ps and the AXI inputs 1,041 ps.
+The offset is folded into the one delay of each port, because a second
+delay with ``-add_delay`` on the same clock replaced the reference-pin
+budget in OpenSTA after the tree. It is kept at every corner, which is
+pessimistic at FF, where both trees are shorter.
 
 Main sizes and margins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -242,8 +247,9 @@ Main sizes and margins
 * Transmit outputs. With 376 ps due before the next edge and 28.24 ps of
   uncertainty, 536.9 ps are left from the mean register clock for
   clock-to-output and the path to the pin.
-* Transmit ready. It arrives 424 ps after the edge, which leaves 489 ps,
-  less setup, for the register enables that it drives.
+* Transmit ready. It arrives 424 ps after the edge at the PHY, 524 ps
+  after the mean register clock here, which leaves 389 ps, less setup, for
+  the register enables that it drives.
 * North ports. 941 ps outside in each direction leave 885 ps of the
   1882.35 ps axi_clk period inside, after uncertainty.
 

@@ -366,7 +366,8 @@ What a reset of one domain alone does:
 * ``rx_rst_nN``: both sides of the lane's receive FIFO are held in reset
   until both have left it, so that the pointers restart together. The lane
   drops lock and flushes, and the other lanes of its group send idle words
-  until the group realigns.
+  until the group realigns. The lane's lock lost event is set, and its
+  receive FIFO overflow event is not, however short the reset.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 by
 case analysis, every reset port is held inactive and one 100 MHz test

@@ -843,6 +843,24 @@ module rtmr_tb;
       write_register(REG_EVENTS, 32'h100 << l);
     end
 
+    // Reset every receive domain for one cycle 16 times in a row. The spacing grows by one line
+    // word each time, so that the restart meets every position of the old read pointer.
+    wait_before_align(0, 62);
+    for (int n = 0; n < 16; n++) begin
+      for (int l = 0; l < 4; l++) begin
+        t.start_resync(l, 1, 1, $realtime);
+        rx_rst_n[l] = 1'b0;
+      end
+      #2.6;
+      for (int l = 0; l < 4; l++)
+        rx_rst_n[l] = 1'b1;
+      #(2.1875 * real'(20 + n));
+    end
+    t.note("16 short receive resets in a row on every lane");
+    wait_aligned(3, 5000, "after the short receive resets");
+    expect_register(REG_EVENTS, 32'hf00, "EVENTS after repeated short receive resets");
+    write_register(REG_EVENTS, 32'hf00);
+
     // Reset the AXI domain once for each register
     for (int n = 0; n < 22; n++)
       axi_reset(n);
@@ -952,21 +970,24 @@ module rtmr_tb;
     wait_aligned(4, 8000, "start");
     run_blocks(150, 0);
 
-    // Stall the PHY of lanes 2 and 3 for 300 words, until their deskew buffers overflow
-    for (int l = 2; l < 4; l++) begin
-      t.stall_from[l] = t.base_slot[0] + 4;
-      t.stall_to[l] = t.base_slot[0] + 304;
+    // Stall the PHY of one group for 300 words, until its deskew buffers overflow, while the other
+    // group carries on. Lanes 2 and 3 go first.
+    for (int first = 2; first >= 0; first -= 2) begin
+      for (int l = first; l < first + 2; l++) begin
+        t.stall_from[l] = t.base_slot[0] + 4;
+        t.stall_to[l] = t.base_slot[0] + 304;
+      end
+      while (t.base_slot[0] < t.stall_to[first] + 2)
+        wait_cycles(8);
+      t.start_resync(first, 0, 1, $realtime);
+      t.start_resync(first + 1, 0, 1, $realtime);
+      t.note($sformatf("PHY of lanes %0d and %0d stalled for 300 words", first, first + 1));
+      wait_aligned(4, 8000, "after a PHY stall");
+      read_register(REG_EVENTS, value);
+      if (value[4 + first +: 2] == 2'b00 || (value & ~(32'h030 << first)) != 0)
+        t.fail($sformatf("EVENTS reads %h after a PHY stall on lanes %0d and %0d", value, first, first + 1));
+      write_register(REG_EVENTS, value);
     end
-    while (t.base_slot[0] < t.stall_to[2] + 2)
-      wait_cycles(8);
-    t.start_resync(2, 0, 1, $realtime);
-    t.start_resync(3, 0, 1, $realtime);
-    t.note("PHY of lanes 2 and 3 stalled for 300 words");
-    wait_aligned(4, 8000, "after a PHY stall");
-    read_register(REG_EVENTS, value);
-    if (value[7:6] == 2'b00 || (value & ~32'h0c0) != 0)
-      t.fail($sformatf("EVENTS reads %h after a PHY stall on lanes 2 and 3", value));
-    write_register(REG_EVENTS, value);
     change_map(1, "3+1");
     wait_aligned(8, 6000, "after 3+1");
     run_blocks(60, 0);
@@ -992,6 +1013,45 @@ module rtmr_tb;
     wait_cycles(40);
     read_register(counter_address(2, 0), symbols);
     read_register(counter_address(2, 1), blocks);
+  endtask
+
+  // Count 34 blocks of one kind on each of three lanes, so that every counter in turn carries into
+  // bits 4 and 5 while the counters one address bit away stay at 0
+  task automatic count_carries();
+    logic [31:0] value;
+    int last [4];
+    int count;
+    for (int phase = 0; phase < 4; phase++) begin
+      repeat (34) begin
+        t.forced_plan[phase].push_back(PLAN_UNCORRECTABLE);
+        t.forced_plan[(phase + 1) % 4].push_back(PLAN_BAD_CRC);
+        t.forced_plan[(phase + 2) % 4].push_back(PLAN_TWO_ERRORS);
+      end
+      for (int l = 0; l < 4; l++)
+        last[l] = t.sent[l].size() + t.forced_plan[l].size();
+
+      // Pop the log while the blocks pass
+      while (t.next_seq[0] < last[0] || t.next_seq[1] < last[1] || t.next_seq[2] < last[2]
+             || t.next_seq[3] < last[3]) begin
+        read_register(REG_LOG_POP, value);
+        if (value[31])
+          t.check_log_entry(value);
+      end
+      wait_cycles(60);
+      drain_log(count);
+      expect_register(REG_LOG_STATUS, 32'h0, "LOG_STATUS after a counting phase");
+
+      // Check and clear every counter
+      check_counters();
+      for (int l = 0; l < 4; l++)
+        for (int k = 0; k < 4; k++) begin
+          write_register(counter_address(l, k), 32'h0);
+          t.counter_min[l][k] = 0;
+          t.counter_max[l][k] = 0;
+        end
+      t.note($sformatf("counted 34 uncorrectable blocks on lane %0d, CRC errors on lane %0d, double corrections on lane %0d",
+                       phase, (phase + 1) % 4, (phase + 2) % 4));
+    end
   endtask
 
   task automatic run_registers();
@@ -1098,6 +1158,7 @@ module rtmr_tb;
         t.counter_min[l][k] = 0;
         t.counter_max[l][k] = 0;
       end
+    count_carries();
 
     // Clear lock-lost events one bit at a time
     write_register(REG_LANE_MAP, 32'h0);

@@ -21,6 +21,7 @@ package rtmr_tb_traffic;
     PLAN_ONE_ERROR,
     PLAN_TWO_ERRORS,
     PLAN_START_TRIT,
+    PLAN_BAD_CRC,
     PLAN_COUNT
   } plan_t;
 
@@ -399,10 +400,10 @@ package rtmr_tb_traffic;
           if (line_model::random_below(state, 2) == 1)
             line_block = add_errors(line_block, state, (interleave + 1) % 4, 1 + line_model::random_below(state, 2), 0);
         end
-        PLAN_CRC: begin
+        PLAN_CRC, PLAN_BAD_CRC: begin
           line_block[8 * line_model::random_below(state, 108) + line_model::random_below(state, 8)] ^= 1'b1;
           line_block = line_model::set_check(line_block, 1'b0);
-          if (line_model::random_below(state, 2) == 1)
+          if (plan == PLAN_CRC && line_model::random_below(state, 2) == 1)
             line_block = add_errors(line_block, state, line_model::random_below(state, 4),
                                     1 + line_model::random_below(state, 2), 0);
         end
@@ -482,7 +483,8 @@ package rtmr_tb_traffic;
       if (plan == PLAN_START_TRIT)
         mismatch_time[lane] = $realtime;
 
-      // Idle words after this block
+      // Idle words after this block, drawn without the lane so that every lane of the group agrees
+      state = line_model::mix64(seed ^ (longint'(source_epoch[lane]) << 36) ^ longint'(record.g) ^ 64'h1d1e);
       source_run[lane]++;
       if (source_run[lane] >= source_run_max || line_model::random_below(state, 100) < source_short_runs) begin
         source_idle_next[lane] = source_idle_words;
