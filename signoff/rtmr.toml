@@ -110,3 +110,11 @@ reason = "the gearbox issues data symbols and the IDLE, START and ALIGN codes on
 module = "rtmr_tx_port"
 text = ["if (stall_pop) begin"]
 reason = "tx_valid falls only when the queue is empty and no word arrives, so the queue never holds a word while tx_valid is low and stall_pop stays 0"
+
+[[retimed]]
+registers = ["gen_lane[*].lane_pipe.decode[*].trit_decode.symbol"]
+reason = "synthesis moves each decoder's output register back through the symbol mapping onto its three trit pairs (pair0 to pair2)"
+
+[[retimed]]
+registers = ["gen_lane[*].lane_pipe.deskew.pending_slot", "gen_lane[*].lane_pipe.deskew.queued_slot", "gen_lane[*].lane_pipe.tx_gearbox.queue_word"]
+reason = "synthesis infers these eight-entry register arrays as memories and packs four entries into each word, so the words carry other names than the entries"
