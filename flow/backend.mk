@@ -30,16 +30,18 @@ export DRT_END_ITERATION := 64
 export GDS_ALLOW_EMPTY := fakeregfile.*
 KLAYOUT_TECH := $(BACKEND_SCRATCH)/klayout.lyt
 
-.PHONY: cts grt route finish views clock-report
+.PHONY: cts grt route eco finish views clock-report
 
 cts: $(RTMR_OUT)/6_cts.odb
 grt: $(RTMR_OUT)/7_grt.odb
 route: $(RTMR_OUT)/8_route.odb
+eco: $(RTMR_OUT)/8_1_eco_shift.odb
 finish: $(RTMR_OUT)/final.gds
 views: $(VIEWS)/rtmr.v
 
 # Stage inputs and settings, compared by content
-BACKEND_STAMPS := $(STAMPS)/cts.sum $(STAMPS)/grt.sum $(STAMPS)/route.sum $(STAMPS)/finish.sum $(STAMPS)/views.sum
+BACKEND_STAMPS := $(STAMPS)/cts.sum $(STAMPS)/grt.sum $(STAMPS)/route.sum $(STAMPS)/eco.sum $(STAMPS)/finish.sum \
+    $(STAMPS)/views.sum
 $(STAMPS)/cts.sum: STAGE_INPUTS = $(RTMR_OUT)/5_place.odb $(BACKEND_DIR)/cts.tcl $(FLOW_DIR)/libraries.tcl \
     $(FLOW_DIR)/config.mk $(SDC_FILE) $(SHIFT_SDC_FILE)
 $(STAMPS)/cts.sum: STAGE_SETTINGS = $(CTS_MIN_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_DELAY_BUFFER) $(CTS_SRAM_BUFFER) \
@@ -48,14 +50,18 @@ $(STAMPS)/grt.sum: STAGE_INPUTS = $(RTMR_OUT)/6_cts.odb $(BACKEND_DIR)/route.tcl
 $(STAMPS)/grt.sum: STAGE_SETTINGS = $(GRT_ADJUSTMENT) $(GRT_CONGESTION_ITERATIONS) $(HOLD_MARGIN_PS) $(BACKEND_THREADS)
 $(STAMPS)/route.sum: STAGE_INPUTS = $(RTMR_OUT)/7_grt.odb $(BACKEND_DIR)/route.tcl
 $(STAMPS)/route.sum: STAGE_SETTINGS = $(DRT_END_ITERATION) $(BACKEND_THREADS)
-$(STAMPS)/finish.sum: STAGE_INPUTS = $(RTMR_OUT)/8_route.odb $(BACKEND_DIR)/finish.tcl
+$(STAMPS)/eco.sum: STAGE_INPUTS = $(RTMR_OUT)/8_route.odb $(BACKEND_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(STAMPS)/eco.sum: STAGE_SETTINGS = $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(SETUP_PASSES) $(DRT_END_ITERATION) $(BACKEND_THREADS)
+$(STAMPS)/finish.sum: STAGE_INPUTS = $(RTMR_OUT)/8_1_eco_shift.odb $(BACKEND_DIR)/finish.tcl
 $(STAMPS)/finish.sum: STAGE_SETTINGS = $(GDS_ALLOW_EMPTY)
 $(STAMPS)/views.sum: STAGE_INPUTS = $(RTMR_OUT)/final.odb $(BACKEND_DIR)/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
 
 $(STAMPS)/cts.sum: $(RTMR_OUT)/5_place.odb
 $(STAMPS)/grt.sum: $(RTMR_OUT)/6_cts.odb
 $(STAMPS)/route.sum: $(RTMR_OUT)/7_grt.odb
-$(STAMPS)/finish.sum: $(RTMR_OUT)/8_route.odb
+$(STAMPS)/eco.sum: $(RTMR_OUT)/8_route.odb
+$(STAMPS)/finish.sum: $(RTMR_OUT)/8_1_eco_shift.odb
 $(STAMPS)/views.sum: $(RTMR_OUT)/final.odb $(RTMR_OUT)/final.gds
 
 # Rewrite a stamp only when the files or the settings change
@@ -81,6 +87,12 @@ $(RTMR_OUT)/7_grt.odb: $(STAMPS)/grt.sum
 $(RTMR_OUT)/8_route.odb: $(STAMPS)/route.sum
 	ROUTE_STEP=detailed $(BACKEND_RUN) $(BACKEND_DIR)/route.tcl > $(LOGS)/route.log 2>&1 || (tail -30 $(LOGS)/route.log; exit 1)
 	@grep "^route:" $(LOGS)/route.log
+
+# Timing ECO on the extracted wires, functional mode first
+$(RTMR_OUT)/8_1_eco_shift.odb: $(STAMPS)/eco.sum
+	ECO_MODE=func $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_func.log 2>&1 || (tail -30 $(LOGS)/eco_func.log; exit 1)
+	ECO_MODE=shift $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_shift.log 2>&1 || (tail -30 $(LOGS)/eco_shift.log; exit 1)
+	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
 
 # Fill, final database and GDS
 $(RTMR_OUT)/final.odb: $(STAMPS)/finish.sum

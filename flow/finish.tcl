@@ -5,7 +5,7 @@ set report_dir $out_dir/reports
 file mkdir $report_dir
 set_thread_count $::env(BACKEND_THREADS)
 
-read_db $out_dir/8_route.odb
+read_db $out_dir/8_1_eco_shift.odb
 set block [ord::get_db_block]
 
 # Fill the rows

@@ -1,0 +1,135 @@
+# Catboat-RTMR timing ECO
+
+set flow_dir [file dirname [file normalize [info script]]]
+set out_dir $::env(RTMR_OUT)
+set report_dir $out_dir/reports
+set scratch_dir $::env(BACKEND_SCRATCH)
+file mkdir $report_dir $scratch_dir
+set_thread_count $::env(BACKEND_THREADS)
+set mode $::env(ECO_MODE)
+
+switch $mode {
+    func {
+        read_db $out_dir/8_route.odb
+        set sdc_file $::env(SDC_FILE)
+    }
+    shift {
+        read_db $out_dir/8_1_eco_func.odb
+        set sdc_file $::env(SHIFT_SDC_FILE)
+    }
+    default { error "eco: unknown mode $mode" }
+}
+source $flow_dir/libraries.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUSTMENT)
+
+proc report_slack {label} {
+    foreach corner {slow fast} {
+        puts [format "eco: %s %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $::mode $label $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+}
+
+# Annotate the routed wires
+# One extraction serves both corners, because the platform has one rule set.
+proc annotate {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::scratch_dir/eco_$::mode.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::scratch_dir/eco_$::mode.spef
+    }
+}
+annotate
+report_slack routed
+
+# Decide whether anything needs repair
+# The margins stay those of the earlier stages, so that the ECO does not
+# chase slack that sign-off would not ask for.
+set failing 0
+foreach corner {slow fast} {
+    if {$mode eq "func" && [worst_slack -max -corner $corner] < 0} {
+        set failing 1
+    }
+    if {[worst_slack -min -corner $corner] < 0} {
+        set failing 1
+    }
+}
+
+if {$failing} {
+    # Note each cell's master and place before the repair
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+
+    # Repair on the extracted wires
+    set start [clock seconds]
+    global_route -start_incremental
+    if {$mode eq "func"} {
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+    } else {
+        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10 -allow_setup_violations
+    }
+    detailed_placement
+    check_placement -verbose
+
+    # Take the wires off every net whose pins were added, resized or moved
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    set rewired 0
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rewired
+        }
+    }
+    puts "eco: $mode [dict size $touched] nets touched, $rewired wires removed"
+    global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
+
+    # Route the touched nets again
+    detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 0
+    puts "eco: $mode repair and routing took [expr {[clock seconds] - $start}] s"
+    set violations 0
+    if {[file exists $report_dir/eco_${mode}_drc.rpt]} {
+        set report [open $report_dir/eco_${mode}_drc.rpt]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $report
+    }
+    puts "eco: $mode $violations router violations"
+    annotate
+    report_slack repaired
+} else {
+    puts "eco: $mode nothing to repair"
+}
+
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_hold.rpt
+write_db $out_dir/8_1_eco_$mode.odb
+puts "eco: wrote $out_dir/8_1_eco_$mode.odb"
