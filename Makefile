@@ -7,7 +7,7 @@ JOBS ?= 4
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures
+.PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures scan-shift reset-xcheck shift-cuts
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -16,6 +16,9 @@ help:
 	@echo "make bench        sign-off checks lock, design and bench"
 	@echo "make latency      worst correction latency over the full-rate run"
 	@echo "make place        flow through detailed placement"
+	@echo "make finish       clock trees, routing, timing ECO, fill and GDS"
+	@echo "make views        hand-off views from the routed database"
+	@echo "make signoff      whole sign-off and the project's own checks"
 	@echo "make ci           everything that CI runs"
 
 # Reference model
@@ -56,8 +59,18 @@ latency:
 block-figures: $(RTMR_OUT)/final.odb
 	openroad -no_init -no_splash -exit scripts/block_figures.tcl
 
+# Scan shift through every chain, four-state reset, shift-mode hold cuts
+scan-shift: $(RTMR_OUT)/final.odb
+	$(PYTHON) scripts/scan_shift.py $(RTMR_OUT)/final.odb --jobs $(JOBS)
+
+reset-xcheck: $(RTMR_OUT)/synth.v $(RTMR_OUT)/final.odb
+	$(PYTHON) scripts/reset_xcheck.py $(RTMR_OUT)/synth.v $(RTMR_OUT)/final.odb
+
+shift-cuts: $(RTMR_OUT)/final.odb
+	SHIFT_CUTS_DB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_shift_cuts.tcl
+
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
-SIGNOFF_SCRIPTS := clock-report block-figures latency
+SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts
 signoff: finish views
 	@passed=0; failed=0; failures=""; \
 	echo "signoff: signoff run signoff/rtmr.toml"; \

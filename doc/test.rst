@@ -1,0 +1,246 @@
+Catboat-RTMR scan and reset checks
+==================================
+
+The flow replaces every flip-flop of ``rtmr`` with an ASAP7 scan flip-flop,
+SDFH for the rising-edge registers and SDFL for the falling-edge capture
+registers. These cells have SI, SE and QN but no Q, so a chain inverts at
+every stage. After global placement the flow stitches 16 chains, each in
+one clock domain: chains 0 to 10 in ``core_clk``, chain 11 in ``axi_clk``
+and chains 12 to 15 in ``rx_clk0`` to ``rx_clk3``, with the falling-edge
+flip-flops at the head of their chain. The first SI of chain ``i`` is
+driven by an AND2 of ``scan_in[i]`` and ``scan_en`` (instance
+``scan_in_gate_i``), and ``scan_out[i]`` by an AND2 of the last QN and
+``scan_en`` (instance ``scan_out_gate_i``). In shift mode ``scan_en`` is 1,
+every reset port is held high and one test clock drives all six clock
+ports, as described in Catboat-RTMR specification, section Scan.
+
+No scan flip-flop has an asynchronous reset. Each domain's reset passes
+through ``rtmr_reset_sync`` and reaches the other flip-flops through their D
+logic, so a domain enters reset only while its clock runs.
+
+Three scripts check this scheme on the gate-level netlists.
+
+================================  ========  ====================================
+Script                            Tool      What must hold
+================================  ========  ====================================
+``scripts/scan_shift.py``         Icarus    Every chain shifts a pattern in and
+                                            out unchanged
+``scripts/reset_xcheck.py``       Icarus    No control output is unknown once
+                                            every reset has been applied
+``scripts/check_shift_cuts.tcl``  OpenROAD  The shift-mode hold cuts end only on
+                                            the D pins of scan flip-flops whose
+                                            SE comes from ``scan_en``
+================================  ========  ====================================
+
+Each script prints its progress with the elapsed time, then its figures,
+and exits with status 1 on any failure, including a file that is missing or
+a tool that cannot run.
+
+Running the checks
+------------------
+
+You need Icarus Verilog 13, OpenROAD, Python 3 and ``FLOW_HOME`` pointing at
+OpenROAD-flow-scripts with the ASAP7 platform. Run the scripts from the
+project's root.
+
+.. code-block:: sh
+
+   scripts/scan_shift.py                     # build/rtmr/final.odb
+   scripts/scan_shift.py build/rtmr/5_place.odb
+   scripts/reset_xcheck.py                   # synth.v and final.odb
+   scripts/reset_xcheck.py build/rtmr/synth.v build/rtmr/5_place.odb
+   openroad -no_init -no_splash -exit -threads 4 scripts/check_shift_cuts.tcl
+   SHIFT_CUTS_DB=build/rtmr/5_place.odb openroad -no_init -no_splash -exit scripts/check_shift_cuts.tcl
+
+=========================  ==================================  ======================
+Option                     Meaning                             Default
+=========================  ==================================  ======================
+``scan_shift.py SOURCE``   Database (``.odb``) or netlist      ``build/rtmr/final.odb``
+                           (``.v``) to check
+``--jobs N``               Simulations run side by side        4
+``--seed N``               Seed of the shifted pattern         1
+``--work DIR``             Folder for the run's files          ``build/scan_shift``
+``reset_xcheck.py``        Databases or netlists to check      ``build/rtmr/synth.v``
+``SOURCE ...``                                                 and
+                                                               ``build/rtmr/final.odb``
+``--work DIR``             Folder for the run's files          ``build/reset_xcheck``
+``SHIFT_CUTS_DB``          Database for the cut check          ``build/rtmr/final.odb``
+``SHIFT_CUTS_SDC``         SDC whose cuts are checked          ``constraints/shift.sdc``
+=========================  ==================================  ======================
+
+A database is first written out as Verilog with OpenROAD's
+``write_verilog``, into the work folder.
+
+Cell models
+~~~~~~~~~~~
+
+Both simulations use the kit's four-state cell models. The kit ships them
+for RVT only, so each run writes its own ``cells.v`` in which every RVT
+model is also copied under its LVT (``_L``) and SLVT (``_SL``) name. Two
+changes are made to the copies. Every flip-flop and latch output gets a
+delay of 0.1 ns, because the clock trees and gates are zero-delay in
+simulation and a flip-flop would otherwise race the data it clocks. The
+timing checks are removed with the gates that compute their conditions,
+because Icarus evaluates those gates on every input change, and the delayed
+copies of the inputs are driven straight from the pins. Nothing in the
+function of a cell is changed. The register files use
+``sim/fakeregfile_128x64.v``.
+
+Scan shift simulation
+---------------------
+
+``scan_shift.py`` traces each chain in the netlist, starting at the Y pin
+of ``scan_in_gate_i``. From each link net it follows buffers, inverters and
+port assignments to the next SI pin, and stops at the A or B pin of
+``scan_out_gate_i``. A chain fails to trace if a link reaches no SI pin,
+more than one SI pin, a flip-flop already on the chain, or another chain's
+``scan_out`` gate. It also fails if either gate is not an AND2 with
+``scan_en`` on its other input, or if any flip-flop or latch of the netlist
+lies on no chain.
+The inversions along each chain, one for each flip-flop and each inverter,
+give the polarity that the bench expects at ``scan_out``.
+
+The testbench ``sim/scan_shift_tb.sv`` holds ``scan_en`` at 1 and every
+reset high, and drives all six clock ports from one 100 MHz test clock. In
+each 10 ns cycle ``scan_in`` changes a quarter period after the rising edge
+and ``scan_out`` is sampled three quarters after it. A chain of ``n``
+rising-edge flip-flops therefore shows an input bit at ``scan_out`` ``n``
+cycles later, and a chain with falling-edge flip-flops at its head one
+cycle sooner. The script works this delay out from each chain's edges and
+passes it to the bench with the length and the polarity.
+
+Each chain takes a random pattern of its own length in the last cycles of
+the load, so that every chain is full when the longest one is, and an
+unknown bit (X) in every other cycle. The bench then unloads every chain and compares each bit. A chain
+longer than traced shows an X, a shorter one a shifted pattern, and a
+flip-flop that takes D instead of SI breaks the pattern from that point.
+A chain passes only if every one of its bits comes out with the right value.
+
+The 16 chains are dealt out round-robin over four simulations that run in
+parallel. A chain that is not shifted in a run holds X, which never toggles,
+so each run sees about a quarter of the activity of a single run. The runs
+share one compiled image and take about 0.7 GB each on the placed
+database. With ``--jobs 1`` the
+same check of ``7_grt.odb`` took 13 min 22 s instead of 5 min 33 s.
+
+The chains of this flow run hold 19,326 flip-flops in all. The eleven
+``core_clk`` chains hold 1,301 or 1,302 each, the ``axi_clk`` chain 73, and
+each ``rx_clkN`` chain 1,234, with its 112 falling-edge capture flip-flops
+at the head. The script also counts the buffers and inverters that the
+back end put on the links, mostly hold buffers on the receive chains.
+
+==================  ===================  ====================  ==============
+Database            Link buffers and     Result                Time (4 runs)
+                    inverters
+==================  ===================  ====================  ==============
+``5_place.odb``     0                    every bit right       5 min 22 s
+``7_grt.odb``       1,498                every bit right       5 min 33 s
+``final.odb``       1,498                every bit right       5 min 35 s
+==================  ===================  ====================  ==============
+
+Four-state reset simulation
+---------------------------
+
+``reset_xcheck.py`` runs the testbench ``sim/reset_xcheck_tb.sv`` on each
+netlist. Every flip-flop starts unknown. The clocks run at their functional
+rates, ``axi_clk`` edge-aligned with ``core_clk`` at half its rate and each
+``rx_clkN`` at 2.1875 ns with its own phase. The receive lanes carry random
+data, ``tx_readyN`` and ``scan_in`` take random values every core cycle,
+``scan_en`` is 0 and the AXI manager is idle with its ready inputs high.
+
+Times are given in cycles of the slowest clock, 2.1875 ns.
+
+=========  ========  ==========================================================
+Phase      Cycles    Action
+=========  ========  ==========================================================
+Idle       8         Clocks run, every reset port high
+Reset      24        Every reset port low
+Release    about 1   The six ports rise one at a time, out of step with every
+                     clock
+Run        200       Every reset port high
+=========  ========  ==========================================================
+
+The check starts 8 cycles into the reset, once the four synchronizer stages
+of every domain have passed, and lasts to the end of the run. In that time
+the 29 control outputs are sampled at every falling edge of ``core_clk``,
+and every sample must be 0 or 1.
+
+==========================================================  ====
+Control output                                              Bits
+==========================================================  ====
+``tx_valid0`` to ``tx_valid3``                              4
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``      3
+``s_axi_bvalid``, ``s_axi_bresp[1:0]``                      3
+``s_axi_rvalid``, ``s_axi_rresp[1:0]``                      3
+``scan_out[15:0]``, with ``scan_en`` at 0                   16
+==========================================================  ====
+
+The bench also prints how many control outputs are unknown before the
+reset, which shows that the check starts from an unknown state, and how
+many of the 480 data outputs (``tx_dataN`` and ``s_axi_rdata``) are still
+unknown at the end. The data outputs are not checked.
+
+==================  ================  ================  ==========  ========
+Netlist             Unknown before    Unknown samples   Data bits   Time
+                    reset             after reset       unknown
+==================  ================  ================  ==========  ========
+``synth.v``         8 of 29           0 of 504          32 of 480   42 s
+``5_place.odb``     8 of 29           0 of 504          32 of 480   73 s
+``7_grt.odb``       8 of 29           0 of 504          32 of 480   91 s
+``final.odb``       8 of 29           0 of 504          32 of 480   84 s
+==================  ================  ================  ==========  ========
+
+Shift-mode hold cuts
+--------------------
+
+The shift-mode SDC cuts the hold checks of two groups of paths: into the
+first stages of the lane synchronizers, and from the receive FIFO words to
+the D pins of the lanes. The reason is that ``scan_en`` selects SI on every
+flip-flop in shift mode, so the functional D paths carry no data.
+``check_shift_cuts.tcl`` proves this on a database. It reads the database
+and the libraries, then reads the SDC itself with an execution trace on
+``set_false_path``, so that every hold-only cut is checked with exactly the
+objects that the SDC's own queries return. For each cut it requires that:
+
+* the cut has only ``-from`` and ``-to`` lists, and none of them is empty,
+* it matches at least one endpoint pin,
+* every endpoint is the D pin of a scan flip-flop (SDFH or SDFL), and
+* the SE pin of that flip-flop is driven from the ``scan_en`` port through
+  buffers only.
+
+An endpoint on SI or SE fails, because those pins do carry data in shift
+mode. An inverter, any other gate or an open pin on the way to ``scan_en``
+fails too.
+
+==================  ===========================  ===============================
+Database            Cut                          Endpoints
+==================  ===========================  ===============================
+``5_place.odb``     First synchronizer stages    48, all passing
+``5_place.odb``     FIFO words to lane D pins    18,132 from 3,072 FIFO flip-flops,
+                                                 all passing
+``7_grt.odb``       Both                         Same counts, all passing
+``final.odb``       Both                         Same counts, all passing
+==================  ===========================  ===============================
+
+The run takes 25 to 35 s, most of it in reading the libraries.
+
+What the checks leave out
+-------------------------
+
+The simulations are zero-delay apart from the 0.1 ns on each flip-flop
+output, so they find no hold or setup problem on the chains or the reset
+paths. Timing in both modes is left to static timing analysis.
+
+The scan trace follows buffers and inverters only. A chain link through any
+other cell is reported as broken, even where it would shift correctly.
+
+The reset bench applies every reset at once, with the AXI port idle and
+one seed for the random inputs. Resets of one domain alone and resets
+during traffic are exercised by the testbench's ``resets`` run, not by this
+check. The four-state models can
+also be pessimistic, so an X found by this check must be traced back in
+the netlist before the design is changed.
+
+The cut check proves the structure at the endpoint only. It does not look at
+what the cut paths start from, and it relies on ``scan_en`` being held at 1
+by case analysis in the shift SDC.
