@@ -90,8 +90,13 @@ $(RTMR_OUT)/8_route.odb: $(STAMPS)/route.sum
 
 # Timing ECO on the extracted wires, functional mode first
 $(RTMR_OUT)/8_1_eco_shift.odb: $(STAMPS)/eco.sum
-	ECO_MODE=func $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_func.log 2>&1 || (tail -30 $(LOGS)/eco_func.log; exit 1)
-	ECO_MODE=shift $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_shift.log 2>&1 || (tail -30 $(LOGS)/eco_shift.log; exit 1)
+	@mkdir -p $(BACKEND_SCRATCH)
+	for mode in func shift; do \
+	  ECO_MODE=$$mode ECO_STEP=extract $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_$${mode}_extract.log 2>&1 \
+	    || { tail -30 $(LOGS)/eco_$${mode}_extract.log; exit 1; }; \
+	  ECO_MODE=$$mode ECO_STEP=repair $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_$$mode.log 2>&1 \
+	    || { tail -30 $(LOGS)/eco_$$mode.log; exit 1; }; \
+	done
 	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
 
 # Fill, final database and GDS
@@ -99,6 +104,9 @@ $(RTMR_OUT)/final.odb: $(STAMPS)/finish.sum
 	$(BACKEND_RUN) $(BACKEND_DIR)/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -30 $(LOGS)/finish.log; exit 1)
 	@grep "^finish:" $(LOGS)/finish.log
 
+# KLayout's DEF reader joins wire segments with short edges and drops parts
+# of their ends (a few M2 jogs per run), so every wire rectangle of the
+# database is added to the streamed layout where it is not already drawn.
 $(RTMR_OUT)/final.gds: $(RTMR_OUT)/final.odb
 	@mkdir -p $(BACKEND_SCRATCH)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -110,6 +118,10 @@ $(RTMR_OUT)/final.gds: $(RTMR_OUT)/final.odb
 	    -rd in_files="$(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 	    -rd seal_file="" -rd out_file=$(RTMR_OUT)/final_new.gds -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	$(BACKEND_RUN) $(BACKEND_DIR)/wires.tcl >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	klayout -zz -rd gds_path=$(RTMR_OUT)/final_new.gds -rd wires_path=$(BACKEND_SCRATCH)/final_wires.txt \
+	    -r $(BACKEND_DIR)/add_wires.py >> $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@grep -h "^wires:\|^add_wires:" $(LOGS)/gds.log
 	mv $(RTMR_OUT)/final_new.gds $@
 	@echo "finish: wrote $@"
 

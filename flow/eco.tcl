@@ -10,15 +10,30 @@ set mode $::env(ECO_MODE)
 
 switch $mode {
     func {
-        read_db $out_dir/8_route.odb
+        set input_file $out_dir/8_route.odb
         set sdc_file $::env(SDC_FILE)
     }
     shift {
-        read_db $out_dir/8_1_eco_func.odb
+        set input_file $out_dir/8_1_eco_func.odb
         set sdc_file $::env(SHIFT_SDC_FILE)
     }
     default { error "eco: unknown mode $mode" }
 }
+set output_file $out_dir/8_1_eco_$mode.odb
+set spef_file $scratch_dir/eco_$mode.spef
+read_db $input_file
+
+# Extract the routed wires in a session of their own
+# extract_parasitics drops the router's patches from the database in memory,
+# so the session that writes the database never extracts.
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef_file
+    puts "eco: $mode wrote $spef_file"
+    exit
+}
+
 source $flow_dir/libraries.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
@@ -40,15 +55,9 @@ proc report_slack {label} {
 
 # Annotate the routed wires
 # One extraction serves both corners, because the platform has one rule set.
-proc annotate {} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $::scratch_dir/eco_$::mode.spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::scratch_dir/eco_$::mode.spef
-    }
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_file
 }
-annotate
 report_slack routed
 
 # Decide whether anything needs repair
@@ -123,13 +132,12 @@ if {$failing} {
         close $report
     }
     puts "eco: $mode $violations router violations"
-    annotate
-    report_slack repaired
+    report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_setup.rpt
+    report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_hold.rpt
+    write_db $output_file
+    puts "eco: $mode wrote $output_file, to be timed on extracted wires by sign-off"
 } else {
     puts "eco: $mode nothing to repair"
+    file copy -force $input_file $output_file
+    puts "eco: $mode copied $input_file to $output_file"
 }
-
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_hold.rpt
-write_db $out_dir/8_1_eco_$mode.odb
-puts "eco: wrote $out_dir/8_1_eco_$mode.odb"

@@ -70,3 +70,8 @@ puts [format "finish: %d cells, %.1f um2, and %d fillers" $cells $cell_area $fil
 puts [format "finish: SLVT cells %d, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
 puts [format "finish: hold buffers %d, %.1f um2, %.2f%% of standard-cell area" $hold_count $hold_area \
     [expr {100 * $hold_area / $cell_area}]]
+
+# Save a picture of the routed block
+save_image -resolution 0.45 -display_option {"Nets/Power" false} -display_option {"Nets/Ground" false} \
+    $report_dir/final_layout.png
+puts "finish: wrote $report_dir/final_layout.png"
