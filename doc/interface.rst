@@ -127,15 +127,15 @@ then holds that increment alone.
 Error log. A FIFO of 16 entries. An uncorrectable block, or a correctable
 block with a CRC error, adds one entry.
 
-==========  ===========================================================
-Bits        Entry field
-==========  ===========================================================
-``[15:0]``  Block number: the count of blocks that the lane's FEC has
-            delivered since core reset, before this block, modulo 65,536
-``[17:16]`` Lane
-``[19:18]`` Kind: 1 uncorrectable, 2 CRC error
-``[31]``    Valid: 1 for an entry, 0 for a read of an empty log
-==========  ===========================================================
+===========  ===========================================================
+Bits         Entry field
+===========  ===========================================================
+``[15:0]``   Block number: the count of blocks that the lane's FEC has
+             delivered since core reset, before this block, modulo 65,536
+``[17:16]``  Lane
+``[19:18]``  Kind: 1 uncorrectable, 2 CRC error
+``[31]``     Valid: 1 for an entry, 0 for a read of an empty log
+===========  ===========================================================
 
 Entries of different lanes that are due in the same cycle are added in lane
 order, lane 0 first, within four core cycles. A read of ``LOG_POP`` returns

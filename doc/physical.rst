@@ -360,6 +360,64 @@ also need room once the clock tree is built. The detailed paths are in
 placement (taps), exceptions, constrained and sdc groups passing in every
 mode and corner.
 
+Clock trees
+-----------
+
+``make cts`` builds the six trees in three steps, each saved as its own
+database. The tree step takes the register-file clock pins off the clock
+nets, runs ``clock_tree_synthesis`` with LVT buffers from BUFx4 to BUFx16f
+and clock wires estimated on M5, and hangs each register file on a BUFx8 of
+its own, fed from the tree level that lands it about 10 ps ahead of the
+registers. Short trees then get a chain of BUFx2 cells at their port. The
+chains aim 28 ps below the core_clk estimate (``CTS_ROUTED_OFFSET_PS``),
+because routed and extracted wires take about 35 ps off the spread-out
+core_clk tree and about 7 ps off a chain. The shift step repairs hold with
+``constraints/shift.sdc``. The repair step reads the functional SDC again,
+so that the port budgets follow the built tree, and repairs setup and then
+hold at SS and FF.
+
+Routing and ECO
+---------------
+
+Global routing uses M2 to M7 for signals and M5 to M7 for clocks, with
+every layer's capacity reduced by 25%, and repairs setup and hold on the
+routed estimate. Detailed routing runs up to 64 iterations with eight
+threads. The ECO stage (``flow/eco.tcl``) extracts the routed wires, times
+both corners in each mode and, where a slack is negative, repairs,
+legalizes, removes the wires of every touched net and routes again. The
+finish stage places fillers of all three Vt flavours, writes the database
+and the DEF, and streams the GDS. KLayout's DEF reader drops the ends of a
+few router jogs with no end extension, so every wire rectangle of the
+database that the stream lacks is added to it (``flow/wires.tcl``,
+``flow/add_wires.py``).
+
+These are the figures of the routed block on extracted wires.
+
+====================================  ==============================
+Figure                                Value
+====================================  ==============================
+Setup WNS, func, SS                   +29.4 ps
+Hold WNS, func, FF                    +1.1 ps
+Hold WNS, shift, FF                   +2.6 ps
+core_clk insertion at SS (mean)       251.3 ps
+Spread of the six tree means, SS      8.5 ps
+Hold buffers                          5,880, 2.28% of cell area
+SLVT share                            9.28% of cells
+Utilization, routed                   62.0%
+Detailed route                        81 min, 0 violations
+====================================  ==============================
+
+Hand-off views
+--------------
+
+``make views`` writes, under ``build/rtmr/views``, the GDS, an abstract
+LEF, the netlist without physical cells, the SDC of both modes, and a
+Liberty model and SPEF at SS, TT and FF. Each Liberty corner is written in
+a session of its own, from an SDC without ``set_driving_cell``, because
+with several corners loaded the fast model takes the slow clock-to-output,
+and because ``write_timing_model`` counts the clock port's driving cell
+into every arc.
+
 Size
 ----
 

@@ -334,14 +334,14 @@ holds its response until the next ``axi_clk`` edge.
 Clocks, resets and modes
 ------------------------
 
-============  ===========  ==========  =====================================
-Clock         Port         Period      Relation
-============  ===========  ==========  =====================================
-core_clk      core_clk     0.941176 ns Reference
-axi_clk       axi_clk      1.882353 ns Core/2, edge-aligned, timed with core
-rx_clkN       rx_clkN      2.1875 ns   Asynchronous to every other clock
-scan_clk      all six      10 ns       Shift mode only
-============  ===========  ==========  =====================================
+============  ===========  ============  =====================================
+Clock         Port         Period        Relation
+============  ===========  ============  =====================================
+core_clk      core_clk     0.941176 ns   Reference
+axi_clk       axi_clk      1.882353 ns   Core/2, edge-aligned, timed with core
+rx_clkN       rx_clkN      2.1875 ns     Asynchronous to every other clock
+scan_clk      all six      10 ns         Shift mode only
+============  ===========  ============  =====================================
 
 Each domain has its own reset port: ``core_rst_n``, ``axi_rst_n`` and
 ``rx_rst_n0`` to ``rx_rst_n3``, all active low and asynchronous.

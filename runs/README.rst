@@ -3,28 +3,36 @@ Catboat-RTMR runs
 
 Each row is a flow run that decided something. WNS and TNS are setup
 figures at SS with ideal clocks, 5% OCV and uncertainty, from
-``build/rtmr/reports`` of the run.
+``build/rtmr/reports`` of the run.        
 
-========================  ======  ========  ==========  ========  ========  =====  ==========  ==================================
-Run                       Stage   WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area (um2)  Note
-========================  ======  ========  ==========  ========  ========  =====  ==========  ==================================
-`synth-first`_            synth                                                    19,163      129,338 cells
-`place-rebuffer`_         place                                                                Stopped in global placement
-`place-reset-endpoints`_  place                                                                Stopped at the constraint check
-`place-first`_            place   -121.9    -8,489.9                               19,860      Earlier RTL, no timing repair
-`place-first`_            place   -57.3     -2,099.6                               20,308      Before ``repair_timing``
-`place-first`_            place   +8.4      0                                      20,308      After ``repair_timing``
-`floorplan-check-r0`_     check                                                                Five checks failed, as intended
-`cts-sram-clock`_         cts     +0.6      0           -177.5                                 Register files on own buffers
-`cts-balance`_            cts     +0.6      0           -177.5                                 Six trees 291 to 300 ps at SS
-`grt-first`_              grt     -9.1      -9.1        -177.1    0                20,933      Hold misses on port paths only
-`route-first`_            route                                             0                  67 min, 414,435 fillers
-========================  ======  ========  ==========  ========  ========  =====  ==========  ==================================
+========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
+Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC     Area (um2)  Note
+========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
+`synth-first`_            synth                                                      19,163      129,338 cells
+`place-rebuffer`_         place                                                                  Stopped in global placement
+`place-reset-endpoints`_  place                                                                  Stopped at the constraint check
+`place-first`_            place    -121.9    -8,489.9                                19,860      Earlier RTL, no timing repair
+`place-first`_            place    -57.3     -2,099.6                                20,308      Before ``repair_timing``
+`place-first`_            place    +8.4      0                                       20,308      After ``repair_timing``
+`floorplan-check-r0`_     check                                                                  Five checks failed, as intended
+`cts-sram-clock`_         cts      +0.6      0           -177.5                                  Register files on own buffers
+`cts-balance`_            cts      +0.6      0           -177.5                                  Six trees 291 to 300 ps at SS
+`grt-first`_              grt      -9.1      -9.1        -177.1    0                 20,933      Hold misses on port paths only
+`route-first`_            route                                              0                   67 min, 414,435 fillers
+`rebuild-neighbour`_      place    +7.1      0                                                   -66.8 ps before repair
+`rebuild-neighbour`_      cts      +1.0      0           +5.0                                    Trees 252 to 289 ps at SS
+`rebuild-neighbour`_      grt      +4.5      0           +5.0      0                 21,158
+`rebuild-neighbour`_      route    +29.4     0           +1.1                0                   Extracted, 81 min
+`signoff-first`_          signoff                                            26,538              Slack passes, three groups fail
+`eco-ports`_              eco                                                                    Stopped on DRT-1231
+`checks-bad-inputs`_      check                                                                  Every check failed, as intended
+========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
 are empty for the runs that end before clock tree synthesis and routing.
 From clock tree synthesis on, WNS and TNS are taken with propagated clocks
-and Hold is the worst hold slack at FF.
+and Hold is the worst hold slack at FF. For sign-off runs, DRC counts the
+judged markers of the sampled windows.
 
 .. _synth-first: synth-first.rst
 .. _place-rebuffer: place-rebuffer.rst
@@ -35,3 +43,7 @@ and Hold is the worst hold slack at FF.
 .. _cts-balance: cts-balance.rst
 .. _grt-first: grt-first.rst
 .. _route-first: route-first.rst
+.. _rebuild-neighbour: rebuild-neighbour.rst
+.. _signoff-first: signoff-first.rst
+.. _eco-ports: eco-ports.rst
+.. _checks-bad-inputs: checks-bad-inputs.rst

@@ -1,0 +1,37 @@
+Project checks on bad inputs
+============================
+
+Each of the project's own checks was run once on an input broken on
+purpose, to show that it fails. The broken copies were made in scratch
+folders under ``build/`` and are not kept.
+
+=============================  ========================================  ================================================
+Check                          Bad input                                 Result
+=============================  ========================================  ================================================
+``scripts/block_figures.tcl``  ``final.odb`` with 40,000 cells swapped   hold-buffer area 11.13%, SLVT 40.36%, starting
+                               to SLVT and 13,294 buffers renamed as     utilization 59.50%: three FAIL lines, exit 1
+                               hold buffers; ``5_place.odb`` as the
+                               floorplan
+``scripts/clock_report.tcl``   ``final.odb`` with the nine axi_clk root  axi_clk insertion 687.2 ps at SS, tree spread
+                               buffers swapped to HB4xp67                438.9 ps at SS: six figures OVER, exit 1
+``scripts/corr_latency.py``    An RTL copy whose corrector passes each   28 cycles against 24, exit 1 (the full-rate run
+                               solver result on 8 cycles later           still passed); the unchanged copy gave 20
+``scripts/scan_shift.py``      A netlist with one chain link cut, one    chain 5 not traced; "chain 2 ends at
+                               with chains 2 and 9 crossed, one with an  scan_out_gate_9"; chain 6 with 1,301 of 1,301
+                               SE tied to 0                              bits unknown; exit 1 each
+``scripts/reset_xcheck.py``    ``synth.v`` with lane 0's tx_valid flop   ``tx_valid0`` unknown in 504 of 504 samples,
+                               fed from its own output                   exit 1
+``check_shift_cuts.tcl``       A database with an inverter on one first  two FAIL lines naming both pins; an SDC copy
+                               stage's SE and another SE left open       whose cut matches nothing fails as empty
+=============================  ========================================  ================================================
+
+The floorplan and scan check was shown failing in `floorplan-check-r0`_.
+
+On the routed block of `rebuild-neighbour`_ every one of these checks
+passes: hold-buffer area 2.28%, SLVT 9.28%, starting utilization 53.91%,
+trees within 8.5 ps of each other at SS, correction latency 20 cycles, all
+16 chains shift, no control output unknown after reset, and both shift cuts
+end only on scan flip-flops whose SE comes from ``scan_en``.
+
+.. _floorplan-check-r0: floorplan-check-r0.rst
+.. _rebuild-neighbour: rebuild-neighbour.rst
