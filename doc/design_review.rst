@@ -86,7 +86,10 @@ First review
      - The six trees are balanced to a common insertion within 30 ps. The
        shift constraints cut functional paths between domains, because
        ``scan_en`` selects SI on every flip-flop.
-     - Sign-off timing in shift mode.
+     - Sign-off timing in shift mode (run signoff-second: hold +1.1 ps at
+       FF), trees 8.5 ps apart at SS (``make clock-report``), and
+       ``make shift-cuts``, which shows that both cuts end only on scan
+       flip-flops whose SE comes from ``scan_en``.
    * - DR-9
      - high
      - In functional mode the scan ports had the north-edge budget against
@@ -100,7 +103,8 @@ First review
        ``core_clk``, over the 80 ps cap.
      - Register skew at most 50 ps, SRAM pins at most 25 ps early, 75 ps
        over all sinks.
-     - The insertion delay and skew script.
+     - ``make clock-report``: core_clk registers 27.1 ps and all sinks
+       40.3 ps at SS on the routed block.
    * - DR-11
      - medium
      - The size limit plans 100,000 cells, so the check allows 150,000
@@ -155,7 +159,8 @@ Second reading
        a second delay with ``-add_delay`` on the same clock, replaced the
        reference-pin budget in OpenSTA after the tree, so the offset is now
        folded into the one delay of each port.
-     - Sign-off timing in functional mode (output hold at SS, TT and FF).
+     - Sign-off timing in functional mode, output hold at SS, TT and FF
+       (run signoff-second: hold +1.1 ps at FF, +4.4 ps at TT).
    * - R-4
      - high
      - A reset that asserts asynchronously reaches some D inputs before a

@@ -3,7 +3,8 @@ First whole sign-off run
 
 ``signoff run signoff/rtmr.toml -j 10`` ran on the routed block of the
 `rebuild-neighbour`_ run (``build/rtmr/final.odb`` and ``final.gds``, with
-no ECO change), in both modes and at every corner. It took 40 minutes.
+no ECO change), in both modes and at every corner. It took 76 minutes,
+most of it in the routing check.
 
 =============  ======  ================================================
 Group          Result  Figure or cause
@@ -26,7 +27,25 @@ parasitics     PASS
 electrical     FAIL    486 ports meet logic with no buffer
 lvs            FAIL    23 M2 pieces of the database missing in the GDS
 drc            FAIL    four rule classes that stock blocks do not break
+routing        FAIL    41,000 min-area and corner-spacing markers
+record         ERROR   no row in ``runs/signoff.csv`` yet
 =============  ======  ================================================
+
+Router patches
+--------------
+
+The routing check found no patch on any wire::
+
+    fail rules/Min_Area/M2: 26219 in .../routing/violations.txt: _000000_ at 8.325 8.865 um, ...
+    fail rules/Corner_Spacing/M3: 10475 in .../routing/violations.txt: ...
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO stage extracted parasitics and then wrote its database in the same
+session, so every patch that the detailed router had added was lost before
+fill and streaming. Extraction now runs in a session of its own, and the
+ECO copies its input database unchanged when nothing needs repair. The
+missing patches also explain the DRC markers below, which lie where a via
+landing needed a patch for its enclosure or area.
 
 Port buffers
 ------------
@@ -73,11 +92,8 @@ V1.S.3       15       corner-to-corner spacing of V1 without an M2
 ===========  =======  ===============================================
 
 At the markers read, the router has stacked a VIA12 on a VIA23 from an M1
-pin straight up to M3, so the only M2 is the 28 by 18 nm landing of the two
-vias, with no M2 wire along it. The technology LEF that the router uses
-has none of these four rules. M2 is 49% used at global route, against at
-most 36% on any other layer, so the router reaches many pins from M3. This
-stays open: a fix needs another detailed route, either with the rules
-added to a run-time copy of the technology LEF or with less demand on M2.
+pin straight up to M3, so the only M2 left in the GDS is the 28 by 18 nm
+landing of the two vias. The router had patched such landings, and the
+patches were lost in the ECO stage as described above.
 
 .. _rebuild-neighbour: rebuild-neighbour.rst
