@@ -24,6 +24,7 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `rebuild-neighbour`_      grt      +4.5      0           +5.0      0                 21,158
 `rebuild-neighbour`_      route    +29.4     0           +1.1                0                   Extracted, 81 min
 `signoff-first`_          signoff                                            26,538              Slack passes, three groups fail
+`signoff-second`_         signoff  +29.5     0           +1.1                0       21,011      Only port_buffers fails
 `eco-ports`_              eco                                                                    Stopped on DRT-1231
 `checks-bad-inputs`_      check                                                                  Every check failed, as intended
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
@@ -32,7 +33,8 @@ Areas include the eight register files (2,247 um2). Hold, overflow and DRC
 are empty for the runs that end before clock tree synthesis and routing.
 From clock tree synthesis on, WNS and TNS are taken with propagated clocks
 and Hold is the worst hold slack at FF. For sign-off runs, DRC counts the
-judged markers of the sampled windows.
+judged markers of the sampled windows. ``runs/signoff.csv`` is written by
+``signoff run --record`` and holds the figures of the last whole run.
 
 .. _synth-first: synth-first.rst
 .. _place-rebuffer: place-rebuffer.rst
@@ -46,4 +48,5 @@ judged markers of the sampled windows.
 .. _rebuild-neighbour: rebuild-neighbour.rst
 .. _signoff-first: signoff-first.rst
 .. _eco-ports: eco-ports.rst
+.. _signoff-second: signoff-second.rst
 .. _checks-bad-inputs: checks-bad-inputs.rst

@@ -9,56 +9,56 @@ edge. An AXI4-Lite port carries the lane map, the error counters and the
 error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 (0.63 V, 100 C), with eight two-port 128x64 register files.
 
-![Placed block: four lane bands, lane 0 in the south, and the register file columns](doc/img/placement.png)
+![Routed block: four lane bands, lane 0 in the south, and the register file columns](doc/img/layout.png)
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement are complete, and a first routed database with a GDS exists, but
-no whole sign-off run has been made yet.
+The block is **not signed off**. In the last whole sign-off run of the
+routed block ([signoff-second](runs/signoff-second.rst)) 27 groups pass,
+timing in both modes at SS, TT and FF, DRC, LVS, routing and IR drop among
+them. One item fails: no port has a buffer of its own. It stands in
+`signoff/pending`, which that run read before the row was added, so its
+verdict was SIGNOFF FAIL.
+
+**RTL freeze** is declared on the RTL of commit `abd178e`, unchanged since.
+A later RTL change needs a reason from a report, a review finding or a
+failing test, given in its commit message.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that adds this table
-(see `git log -1 -- README.md`). Run records are in `runs/`.
+Figures come from the runs named. Run records are in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Lane throughput, full rate | 16 cycles a block or less | 16.00 | `signoff --only lock,design,bench`, run `fullrate` |
-| Line-rate block spacing | none (recorded) | 28.66 cycles | same, run `workload` |
-| Bench runs | all pass | 9 of 9 pass | same |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30; control passes | `signoff --only mutants` |
+| Setup and hold, func and shift, SS, TT and FF, extracted | met | func setup +29.5 ps at SS, hold +1.1 ps at FF; shift hold +1.1 ps at FF | sign-off slack ([signoff-second](runs/signoff-second.rst)) |
+| Hold at TT | met | func +4.4 ps, shift +4.4 ps | same |
+| Insertion delay, every clock | 350 ps or less | 251.3 ps core_clk mean, 264.9 ps latest sink, at SS | `make clock-report` ([rebuild-neighbour](runs/rebuild-neighbour.rst)) |
+| Skew within a domain | 80 ps or less | core_clk registers 27.1 ps, all sinks 40.3 ps at SS | same |
+| Trees balanced to a common insertion | within 30 ps | 8.5 ps at SS, 11.3 ps at TT, 14.2 ps at FF | same |
+| Hold-buffer area | 8% of standard-cell area or less | 2.28% (5,880 buffers, 428.7 um2) | `make block-figures` ([signoff-second](runs/signoff-second.rst)) |
+| SLVT share | 28% of cells or less | 9.28% | same |
+| Starting utilization | 54% | 53.9% (62.0% routed) | same |
+| Static IR drop | 2% per rail | VDD 1.78%, VSS 1.90%, at 134.5 mW (TT, workload run) | sign-off ir, power |
 | Correction latency | 24 cycles or less | 20 cycles | `make latency` |
-| Cells | about 50,000 (size check: 150,000) | 129,338 at first synthesis, 119,844 now | `make synth` ([synth-first](runs/synth-first.rst)) |
-| Setup at SS after placement, ideal clocks | -47 ps or better | +8.4 ps | `make place` ([place-first](runs/place-first.rst)) |
+| Lane throughput, full rate | 16 cycles a block or less | 16.00 | `make bench`, run `fullrate` |
+| Bench runs | all pass | 9 of 9, also on the synthesized and final netlists | `make bench`, sign-off gatesim |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `make mutants` |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | `make coverage` |
+| Cells | about 50,000 (size check: 150,000) | 119,844 synthesized | `make synth` ([synth-first](runs/synth-first.rst)) |
 | Die aspect | 1.5 : 1 | 230.85 x 153.90 um | `make floorplan` |
-| Starting utilization | 54% | 53.9% (59.9% placed) | `make floorplan`, `make place` |
-| SLVT share | 28% of cells or less | 9.8% placed | `make place` |
-| Early sign-off of the placed database | nothing failing | PARTIAL, nothing failing | `make early` |
-| Insertion delay, every clock | 350 ps or less | 255.9 ps (core_clk mean) to 290 ps at SS, routed and extracted | `scripts/clock_report.tcl` ([route-first](runs/route-first.rst)) |
-| Skew within a domain | 80 ps or less | core_clk registers 30.3 ps, all sinks 37.7 ps at SS | same |
-| Trees balanced to a common insertion | within 30 ps | 34.5 ps at SS, 19 ps at TT, 9 ps at FF | same |
-| Hold-buffer area | 8% of cell area or less | 1.09% (2,783 buffers, 202.9 um2) | [route-first](runs/route-first.rst) |
-| SLVT share, routed | 28% of cells or less | 11.3% | same |
-| Global route overflow | none | 0 | [grt-first](runs/grt-first.rst) |
-| Detailed route | no violation | 0 router violations | [route-first](runs/route-first.rst) |
-| Setup at SS after global route repair | met | -9.1 ps, one endpoint | [grt-first](runs/grt-first.rst) |
-| Hold at FF, functional | met | -177.1 ps on port paths, from a constraint since removed | [grt-first](runs/grt-first.rst) |
-| Hold at FF, shift | met | +5.0 ps | [route-first](runs/route-first.rst) |
-| Setup and hold, both modes, every corner, by sign-off | met | not yet run | |
-| Static IR drop | 2% per rail | not yet run | |
-| DRC and LVS of the GDS | clean | not yet run | |
-
-The routed database was built from an earlier placement of the same flow,
-before the last changes to group control, the testbench and the functional
-SDC, and its SDC still held the neighbour checks described under open
-items. It has not been rebuilt from this commit.
+| Routing layers | signals M1 to M7, power M8 and M9 | as required | sign-off routing |
+| Global route overflow | none | 0 | [rebuild-neighbour](runs/rebuild-neighbour.rst) |
+| Router violations | none | 0 after 81 minutes | [rebuild-neighbour](runs/rebuild-neighbour.rst) |
+| DRC of the GDS | no class beyond a stock block's | passes, 77 of 384 windows | sign-off drc |
+| LVS of the GDS | clean | passes (metal traced to pins; the kit has no LVS deck) | sign-off lvs |
+| Scan shift, 16 chains | every bit | 19,326 flip-flops, every bit right | `make scan-shift` |
+| Control outputs after reset, four-state | none unknown | 0 of 504 samples | `make reset-xcheck` |
 
 ## Using the project
 
 You need the tools of this machine: OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator,
-Python 3, and the installed `signoff` command, which is the project's sign-off
-and is required. Only `SIGNOFF PASS` from `signoff run signoff/rtmr.toml`
-counts as signed off.
+Icarus Verilog, KLayout, Python 3, and the installed `signoff` command,
+which is the project's sign-off and is required. Only `SIGNOFF PASS` from
+`signoff run signoff/rtmr.toml` counts as signed off.
 
 | Command | What it does |
 |---|---|
@@ -67,16 +67,22 @@ counts as signed off.
 | `make cases` | Regenerates `tests/cases` from the model |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make mutants` | `signoff run --only mutants` |
+| `make mutants`, `make coverage` | `signoff run --only mutants`, `--only coverage` |
 | `make latency` | Worst correction latency over the full-rate run |
 | `make place` | Synthesis, floorplan, power grid, scan, placement |
 | `make early` | `signoff run --early` on the placed database |
 | `make floorplan-check` | Floorplan and scan targets on the placed database |
-| `make route`, `make finish` | Clock trees, routing, fill and GDS |
-| `make signoff` | Rebuild to GDS and run the whole sign-off (not yet run) |
+| `make finish` | Clock trees, routing, timing ECO, fill and GDS |
+| `make views` | Hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes |
+| `make clock-report` | Insertion delay, skew and tree spread at SS, TT and FF on the extracted block |
+| `make block-figures` | Hold-buffer area, SLVT share and utilization of the routed block |
+| `make scan-shift`, `make reset-xcheck`, `make shift-cuts` | Scan chains, four-state reset and the shift-mode hold cuts on the netlists |
+| `make signoff` | Rebuild to GDS, run the whole sign-off and the project's own checks |
 
-`make ci` takes about 45 minutes on 15 cores, most of it in synthesis and
-placement.
+`make ci` takes about 50 minutes on 15 cores, most of it in synthesis,
+placement and mutants. `make signoff` from a clean checkout takes about
+four hours: two and a half to GDS, one for the sign-off command and the
+rest for the project's checks.
 
 ## Documents
 
@@ -84,23 +90,35 @@ placement.
   the behaviour of every unit.
 - `doc/interface.rst`: ports and registers, with the outcome of every access.
 - `doc/units.rst`: the signals between units.
-- `doc/physical.rst`: floorplan, power grid, clocking and pin order.
+- `doc/physical.rst`: floorplan, power grid, clocking, constraints and pin order.
 - `doc/integration.rst`: what the surrounding chip must provide.
+- `doc/test.rst`: the scan shift, four-state reset and shift-cut checks.
 - `doc/design_review.rst`: the review findings and what covers each.
 
 ## Open items
 
 Unmet checks stand in `signoff/pending` with their figures. Beyond those:
 
-- The outputs are timed only against this block's own mean register clock.
-  The check against the neighbours' 350 ps trees (outputs must hold until
-  380 ps after the source edge) is not in the SDC. A first form replaced
-  the reference-pin budget in OpenSTA and was taken out.
-- The shift-mode hold cuts in `constraints/shift.sdc` rest on the scan
-  multiplexer selecting SI while `scan_en` is 1. No proof or assertion of
-  that has been written yet, and the scan shift simulation does not exist
-  yet.
-- The six trees spread 34.5 ps at SS against the 30 ps target.
-- The cell count is about 2.4 times the 50,000 estimate.
-- No coverage run, four-state reset simulation, IR drop, DRC, LVS or whole
-  sign-off run has been made.
+- No port has a buffer of its own: 486 ports meet logic directly (sign-off
+  electrical). Adding the buffers on the routed block stopped the detailed
+  router ([eco-ports](runs/eco-ports.rst)). They belong in placement, ahead
+  of global placement, which needs a new run from placement.
+- The cell count is about 2.4 times the 50,000 estimate: 119,844 cells at
+  synthesis. The largest units per lane are block align (about 3,100
+  cells), the transmit gearbox (about 6,300), the FEC corrector (about
+  3,600) and the transmit port (about 2,000).
+- Three mutants survive: a carry into bit 28 of a counter, which no test
+  can reach without presetting it, a deskew pending entry written only with
+  eight blocks pending and the last free slot not 7, and a drop condition
+  that group control never exercises. Counter saturation at all ones is
+  the one branch never covered.
+- The ECO stage's repair branch has not yet run on a real miss, because the
+  routed block needed none.
+- The hold margins are thin: +1.1 ps at FF in both modes. The FF Liberty
+  view, written from the SDC without `set_driving_cell`, shows -3.2 ps of
+  hold inside the block, which sign-off with the driving cells does not
+  show.
+- DRC ran on 77 of the die's 384 windows, as the sign-off command samples
+  them; the other windows were not checked.
+- The receive trees are 244 to 253 ps at SS, a few ps under the 250 ps
+  lower end of the plan's range; the cap of 350 ps is met.
