@@ -10,7 +10,9 @@ figures that this run recorded (written by ``--record``).
 The run ended in SIGNOFF FAIL, with 27 groups passing and ``electrical``
 failing on one item, ``port_buffers``. The row for that item was added to
 ``signoff/pending`` while the run was going, after the command had read the
-list, so the run did not count it as open.
+list, so the run did not count it as open. A later
+``signoff run --only electrical`` with the row in place ended with
+``OPEN  electrical   12 of 13 items passed`` and the row's reason attached.
 
 =============  ============  =============  ======================================
 Group          First run     This run       Figure

@@ -16,7 +16,8 @@ routed block ([signoff-second](runs/signoff-second.rst)) 27 groups pass,
 timing in both modes at SS, TT and FF, DRC, LVS, routing and IR drop among
 them. One item fails: no port has a buffer of its own. It stands in
 `signoff/pending`, which that run read before the row was added, so its
-verdict was SIGNOFF FAIL.
+verdict was SIGNOFF FAIL. A later `signoff run --only electrical` with the
+row in place reports the item as open.
 
 **RTL freeze** is declared on the RTL of commit `abd178e`, unchanged since.
 A later RTL change needs a reason from a report, a review finding or a
