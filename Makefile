@@ -44,7 +44,7 @@ bench:
 	signoff run signoff/rtmr.toml --only lock,design,bench --out build/signoff-bench
 
 mutants:
-	signoff run signoff/rtmr.toml --only mutants --out build/signoff-mutants
+	signoff run signoff/rtmr.toml --only mutants -j $(JOBS) --out build/signoff-mutants
 
 coverage:
 	signoff run signoff/rtmr.toml --only coverage --out build/signoff-coverage
@@ -85,18 +85,13 @@ signoff: finish views
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Everything that CI runs, with a closing count of steps
-CI_STEPS := model-test cases-check lint bench mutants coverage latency place early floorplan-check
+# Everything that CI runs, in two lanes side by side
+# The flow lane places with NUM_CORES threads, so the function lane takes
+# the other cores for the mutants.
+CI_FUNCTION := model-test cases-check lint bench mutants coverage latency
+CI_FLOW := place early floorplan-check
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	$(PYTHON) scripts/ci_lanes.py --lane "$(CI_FUNCTION)" --make-args "JOBS=8" --lane "$(CI_FLOW)"
 
 clean:
 	rm -rf build/*

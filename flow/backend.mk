@@ -18,7 +18,7 @@ export CTS_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 export CTS_SRAM_BUFFER := BUFx8_ASAP7_75t_L
 export CTS_BALANCE_PS := 15
 export CTS_ROUTED_OFFSET_PS := 28
-export HOLD_MARGIN_PS := 5
+export HOLD_MARGIN_PS := 12
 export SETUP_PASSES := 10
 
 # Global and detailed routing

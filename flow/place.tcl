@@ -98,11 +98,17 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $macros] macros fixed inside the core"
 
+# Buffer the ports at their pins, fixed during global placement
+source $flow_dir/port_buffers.tcl
+set port_buffers [buffer_ports_at_pins]
+set scan_en_buffer [port_buffer [$block findBTerm scan_en]]
+set scan_en_net [[$scan_en_buffer findITerm Y] getNet]
+
 # Leave the resizer only the near-critical nets during global placement
 # Timing-driven placement rebuffers every driver in each of its timing
 # iterations, about 40 ms a driver here, or 80 minutes an iteration. Nets
 # whose driver has more than GPL_CRITICAL_SLACK_PS of slack before placement,
-# and the 19,000 loads of scan_en, are marked dont_touch until it is done.
+# and the 19,000 loads of scan_en's buffer, are marked dont_touch until it is done.
 set start [clock seconds]
 estimate_parasitics -placement
 set relaxed {}
@@ -112,7 +118,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
     }
 }
 set relaxed_nets [get_nets -of_objects $relaxed]
-lappend relaxed_nets {*}[get_nets scan_en]
+lappend relaxed_nets {*}[get_nets [$scan_en_net getName]]
 set_dont_touch $relaxed_nets
 puts "place: [llength $relaxed_nets] nets left out of timing-driven buffering"
 
@@ -121,6 +127,9 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
     -keep_resize_below_overflow 0
 unset_dont_touch $relaxed_nets
 puts "place: global placement took [expr {[clock seconds] - $start}] s"
+foreach inst $port_buffers {
+    $inst setPlacementStatus PLACED
+}
 write_db $out_dir/5_1_global.odb
 
 # Stitch the scan chains

@@ -13,6 +13,22 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 
+# Where placement has put a buffer at a scan port, the chains connect to
+# its far side: the buffer's output for scan_en and scan_in, its input for
+# scan_out.
+proc scan_port_buffer {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+        return "NULL"
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    return [expr {[string match BUF* [[$inst getMaster] getName]] ? $inst : "NULL"}]
+}
+set scan_en_buffer [scan_port_buffer [$block findBTerm scan_en]]
+if {$scan_en_buffer ne "NULL"} {
+    set scan_en_net [[$scan_en_buffer findITerm Y] getNet]
+}
+
 if {$scan_step eq "swap"} {
     # Swap every flip-flop for its scan twin
     # scan_replace crashes on ASAP7, so the swap is done in the database. The
@@ -174,7 +190,12 @@ if {$scan_step eq "swap"} {
 
         # Gate scan_in with scan_en ahead of the first SI
         set head [lindex $chain 0]
-        set in_net [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
+        set in_port [$block findBTerm "scan_in\[$chain_index\]"]
+        set in_net [$in_port getNet]
+        set in_buffer [scan_port_buffer $in_port]
+        if {$in_buffer ne "NULL"} {
+            set in_net [[$in_buffer findITerm Y] getNet]
+        }
         set gate [odb::dbInst_create $block $and_master scan_in_gate_$chain_index]
         set gated_net [odb::dbNet_create $block scan_in_gated_$chain_index]
         [$gate findITerm A] connect $in_net
@@ -205,6 +226,10 @@ if {$scan_step eq "swap"} {
             $output connect $net
         }
         set port [$block findBTerm "scan_out\[$chain_index\]"]
+        set out_buffer [scan_port_buffer $port]
+        if {$out_buffer ne "NULL"} {
+            set port [$out_buffer findITerm A]
+        }
         set old_net [$port getNet]
         if {$old_net ne "NULL"} {
             lappend tie_nets $old_net

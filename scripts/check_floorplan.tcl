@@ -206,6 +206,51 @@ foreach net [$block getNets] {
 }
 verdict [expr {$high_signal == 0}] "$high_signal signal wires above M7 (0)"
 
+# Port buffers
+# Every port but the clocks, the inputs that nothing reads and the outputs
+# held by a tie cell meets one buffer and nothing else, and that buffer sits beside its pin.
+puts "Port buffers"
+set port_reach 5.0
+set buffered 0
+set unbuffered {}
+set far {}
+set worst_distance 0.0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(core_clk|axi_clk|rx_clk\d)$} $name]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    set tied 0
+    foreach iterm $iterms {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied || ([$bterm getIoType] eq "INPUT" && [llength $iterms] == 0)} {
+        continue
+    }
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        lappend unbuffered $name
+        continue
+    }
+    incr buffered
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set cell_box [[[lindex $iterms 0] getInst] getBBox]
+    set distance [um [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - ([$cell_box xMin] + [$cell_box xMax]) / 2) \
+        + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - ([$cell_box yMin] + [$cell_box yMax]) / 2)}]]
+    set worst_distance [expr {max($worst_distance, $distance)}]
+    if {$distance > $port_reach} {
+        lappend far [format "%s %.1f um" $name $distance]
+    }
+}
+verdict [expr {[llength $unbuffered] == 0 && $buffered > 0}] \
+    "$buffered ports meet one buffer and nothing else, [llength $unbuffered] do not [lrange $unbuffered 0 4]"
+verdict [expr {[llength $far] == 0 && $buffered > 0}] \
+    [format "port buffers within %.0f um of their pins, farthest %.2f um, %d beyond [lrange $far 0 4]" \
+        $port_reach $worst_distance [llength $far]]
+
 # Scan chains
 puts "Scan chains"
 
@@ -328,7 +373,16 @@ for {set index 0} {$index < 16} {incr index} {
         set inst [$iterm getInst]
         if {[string match AND2* [[$inst getMaster] getName]]} {
             set inputs [lmap pin {A B} {port_behind [[$inst findITerm $pin] getNet]}]
-            if {"scan_en" in $inputs && [[$inst findITerm Y] getNet] eq $out_net} {
+            # Follow repair and port buffers from the gate to the pin
+            set gate_net [[$inst findITerm Y] getNet]
+            for {set step 0} {$step < 10 && $gate_net ne $out_net} {incr step} {
+                set loads [lmap load [$gate_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+                if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                    break
+                }
+                set gate_net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+            }
+            if {"scan_en" in $inputs && $gate_net eq $out_net} {
                 set reaches 1
             }
         }

@@ -76,3 +76,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_lane_block_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 35528
