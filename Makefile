@@ -7,7 +7,8 @@ JOBS ?= 4
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures scan-shift reset-xcheck shift-cuts
+.PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures scan-shift reset-xcheck shift-cuts \
+    port-report
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -69,8 +70,17 @@ reset-xcheck: $(RTMR_OUT)/synth.v $(RTMR_OUT)/final.odb
 shift-cuts: $(RTMR_OUT)/final.odb
 	SHIFT_CUTS_DB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_shift_cuts.tcl
 
+# Port paths at each corner, one session a corner
+PORT_CORNERS := SS TT FF
+port-report: $(addprefix port-report-,$(PORT_CORNERS))
+port-report-%: $(RTMR_OUT)/final.odb
+	@mkdir -p $(RTMR_OUT)/reports
+	PORT_REPORT_CORNER=$* openroad -no_init -no_splash -exit -threads 2 scripts/port_report.tcl \
+	  > $(RTMR_OUT)/reports/port_report_$*.txt 2>&1 || { tail -30 $(RTMR_OUT)/reports/port_report_$*.txt; exit 1; }
+	@sed -n '/^group/,$$p' $(RTMR_OUT)/reports/port_report_$*.txt
+
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
-SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts
+SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report
 signoff: finish views
 	@passed=0; failed=0; failures=""; \
 	echo "signoff: signoff run signoff/rtmr.toml"; \
