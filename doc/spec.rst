@@ -197,14 +197,28 @@ packs each into 16 words of 64 bits. It has two states.
   mismatches in a row drop lock.
 
 Lock is also dropped on a receive FIFO overflow, on a receive reset, on a
-core reset and on every lane map write. An overflow while the lane hunts
-changes nothing in hunt, but words are still lost. Block align may then
-lock on a START that was sent ahead of the lost words, and the block that
-spans the gap is counted and logged as uncorrectable. Losing lock flushes the lane: the
+core reset and on every lane map write. Losing lock flushes the lane: the
 block in progress in block align, every block in the FEC pipeline and the
 correction buffer, and the lane's deskew buffer are discarded in the same
 cycle, and the lane's group returns to hunt. Blocks already handed to the
 transmit gearbox are still sent whole.
+
+An overflow while the lane hunts leaves it in hunt, but the word is still
+lost and the FIFO keeps the words written ahead of it. Block align can
+therefore lock on a START or ALIGN word that was sent before the lost word.
+The block it builds from there spans the gap, and the boundary words after
+it are misplaced by the number of words lost. After the last lost word,
+block align therefore hands the FEC at most four spliced blocks: the block
+across the gap and one block for each of up to three mismatches.
+It then either meets a true boundary (a misplaced boundary can move onto one
+across an idle word) or drops lock on the fourth mismatch and hunts again.
+A spliced block fails decoding (a block of random symbols is correctable
+with a probability of about 3 in 10^9), so it is forwarded as
+uncorrectable, adds one to ``UNCORR_BLKn``, is logged as uncorrectable with
+the next block number of the lane, and adds to no other counter. The lane's
+group is in hunt, so a spliced block of kind START is dropped from the
+deskew buffer and never sent. A spliced block of kind ALIGN can align the
+group and is then sent, with inverted check symbols.
 
 Block align drops an idle word in the same cycle as it emits a block word,
 so that it keeps up with the line at full rate: 14 blocks and one idle

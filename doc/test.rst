@@ -244,3 +244,175 @@ the netlist before the design is changed.
 The cut check proves the structure at the endpoint only. It does not look at
 what the cut paths start from, and it relies on ``scan_en`` being held at 1
 by case analysis in the shift SDC.
+
+Function bench cases
+--------------------
+
+The function bench is ``rtmr_tb`` with its traffic and scoreboard package,
+run nine times by the sign-off bench group (``make bench``). This section
+lists the cases that target single rules of Catboat-RTMR specification and
+Catboat-RTMR interface, and the rules that the bench cannot reach.
+
+=====================  ===========  ==========================================
+Case                   Run          What must hold
+=====================  ===========  ==========================================
+Idle words of a group  every run    Every lane of a group draws the same
+                                    number of idle words after block g of a
+                                    stream. The first lane to build the block
+                                    records the count and any other lane that
+                                    draws another count fails the run. Only
+                                    ``workload`` draws short runs, so only
+                                    there can the counts differ.
+ALIGN held while       lineerrors   After the four receive resets that each
+slots fill                          leave the partner lane holding its ALIGN
+                                    block, ``EVENTS`` reads exactly 0xF00: lock
+                                    lost on every lane and no deskew overflow.
+                                    Lanes 2 and 3 each fill all eight slots
+                                    behind the held block, which is then
+                                    dropped.
+Receive FIFO overflow  lineerrors   The log is drained before the burst. After
+while hunting                       it, every lane 2 entry is taken as a
+                                    spliced block, which must be of kind 1
+                                    (uncorrectable), at most four, with
+                                    consecutive block numbers. ``UNCORR_BLK2``
+                                    must equal the scoreboard's count plus the
+                                    spliced blocks, and every other counter the
+                                    scoreboard's count. No counter is cleared.
+=====================  ===========  ==========================================
+
+Spliced blocks
+~~~~~~~~~~~~~~
+
+The rule for blocks spliced across lost words is given in Catboat-RTMR
+specification, section Block align. The reference model checks it in its
+self-test "receive FIFO gap while hunting" with a word-level model of block
+align. For a stream of 40 blocks with two idle words after every 13, it
+removes 1 to 16 words after word 1 to 11 of a block and locks on that
+block's START. All 176 cases give one to four spliced blocks, every one of
+them uncorrectable, followed by every later block of the stream in order,
+with at most six blocks lost. 55 cases find a true boundary across an idle
+word and 121 drop lock on the fourth mismatch.
+
+The bench's ``lineerrors`` run did not produce a spliced block. Its burst
+runs the line at 0.6 ns, faster than ``core_clk``, which no link within
+the specified ppm range can do. The FIFO's write side sees the read pointer
+two write cycles late, so words are lost for about two line words after
+the burst ends, and block align has by then locked on the START that was
+ahead of the gap. That lock is dropped by the next overflow, and the next
+START comes after the last lost word. About 120 burst lengths and end
+points were tried in scratch runs, with none spliced. Two lost words within
+one ``core_clk`` cycle can also cancel in the overflow toggle and show no
+event, which again needs a line faster than ``core_clk``. The bench's checks
+of spliced blocks therefore guard the rule but are not exercised by the
+present run.
+
+Rules that the bench does not reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counter saturation. No register presets a counter (a write clears it), so
+the hold at 0xFFFFFFFF takes 2^32 counted events. The fastest counter,
+``CORR_SYMn``, adds at most 8 per block and a lane delivers a block at most
+every 16 cycles, which is 8.6 x 10^9 core cycles (8.1 s at 1.0625 GHz).
+The bench simulates about 6 to 7 us of traffic per second, so this would
+take about two weeks. The saturating branch of the counter stays uncovered.
+
+Clear or set in the cycle of the event. The ``registers`` run sweeps a
+clear of ``CORR_SYM2`` across an increment of 2 and sees the increment both
+kept and cleared, but no port shows the cycle of the increment. A clear one
+cycle before the increment leaves the same value as a clear in the same
+cycle, so the run cannot show which of its trials was the same cycle. The
+same holds for ``LOG_STATUS[8]`` set and cleared in one cycle. A run with
+the receive clocks locked to exactly two ``core_clk`` periods, and lanes
+one ``core_clk`` period apart, would give a fixed latency from line to
+registers. A read and a write issued at the same delay then land in the
+same cycle, and the write must keep the increment exactly when the read
+does not yet see it. This run has not been written.
+
+Log order within four cycles. The bench checks the order of each lane's
+entries and their block numbers, but not the order between lanes whose
+entries fall due within four cycles of each other, for the same reason. The
+locked-clock run above would also give each lane's due cycle.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+The mutants group catches 27 of 30 drawn mutants and 20 of 20 in control
+logic. Three survive.
+
+====  ==========================================  ===========================
+No.   Change                                      Why no bench catches it
+====  ==========================================  ===========================
+6     The carry into bit 28 of ``UNCORR_BLK0``    Only a counter with bits 4
+      reads bits 27 to 4 of ``UNCORR_BLK1``       to 27 all set shows it, on
+      instead of its own (address bit 2 of the    lane 0 or lane 1. That is
+      read at ``ones[27]`` inverted, counter 2    2^28 - 16 uncorrectable
+      becomes counter 6)                          blocks with no clearing
+                                                  write, 4.3 x 10^9 core
+                                                  cycles, out of reach as for
+                                                  saturation.
+26    Entry 7 of lane 3's pending list is never   The tool's runs start every
+      written, so it keeps its start value        register at all ones, so the
+                                                  entry holds 7. A lane fills
+                                                  its eighth pending entry only
+                                                  when all eight slots are
+                                                  used, and the last free slot
+                                                  is then 7 unless the gearbox
+                                                  still reads a lower one. The
+                                                  bench reaches eight pending
+                                                  blocks on lane 3 in
+                                                  ``lineerrors``, always into
+                                                  slot 7. Scratch runs with a
+                                                  PHY stall of 20 to 80 words
+                                                  on lanes 2 and 3 before the
+                                                  ALIGN block also put it in
+                                                  slot 7, because the backlog
+                                                  drains before the seventh
+                                                  pending block arrives, and
+                                                  from 68 words on lane 2's
+                                                  deskew buffer overflows. A
+                                                  stall on lane 3 alone broke
+                                                  the group's start words. No
+                                                  case was added.
+27    ``take_drop`` no longer excludes            Unreachable. Group control
+      ``head_release``                            registers ``head_drop`` from
+                                                  a term that contains
+                                                  ``!release_group`` of the
+                                                  lane's group, and
+                                                  ``head_release`` from
+                                                  ``release_group`` in the same
+                                                  cycle, so the two are never
+                                                  high together after reset.
+                                                  The prover gave up within its
+                                                  minute, so the tool lists it
+                                                  as a survivor.
+====  ==========================================  ===========================
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on a deliberately bad input in a scratch copy
+of the bench or model outside the repository.
+
+==============================  ==============================================
+Check                           Bad input and result
+==============================  ==============================================
+Idle words of a group           Lane 3's draw seeded differently. The
+                                ``workload`` run fails: "lane 3 drew 2 idle
+                                words after block g 6 of stream 2, another
+                                lane of its group 0". ``lineerrors`` passes,
+                                because it draws no short runs.
+ALIGN held while slots fill     0x700 expected instead of 0xF00. The run
+                                fails: "EVENTS after receive resets behind
+                                ALIGN blocks reads 00000f00, expected
+                                00000700".
+Spliced block kind              A lane 2 entry of kind 2 fed to the log check
+                                while spliced blocks are counted. The run
+                                fails: "log entry 800a0005: a block spliced
+                                across lost words must be uncorrectable".
+Spliced block count             ``UNCORR_BLK2`` expected one higher. The run
+                                fails: "UNCORR_BLK2 reads 2, expected 3 to
+                                2".
+Model gap self-test             Block align never drops lock on mismatches.
+                                The self-test fails with up to 28 spliced
+                                blocks after one gap.
+==============================  ==============================================

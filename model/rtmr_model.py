@@ -6,6 +6,7 @@ import random
 import sys
 import zlib
 
+import block_align
 import crc
 import framing
 import gf
@@ -284,6 +285,47 @@ def check_block_rules(rng):
     return failures
 
 
+def check_fifo_gap(rng):
+    failures = []
+    blocks = [(trit_code.START, random_block(rng)) for _ in range(40)]
+    words, origins = block_align.line_words(blocks)
+    outcomes = {"spliced": 0, "relocked": 0, "dropped": 0, "most": 0, "lost": 0}
+
+    # Lose words after the START of block 11, so that long gaps reach the idle pair after block 12
+    gap_block = 11
+    first = origins.index((gap_block, 0))
+    for position in range(1, framing.WORDS_PER_BLOCK):
+        for length in range(1, 17):
+            kept = words[first:first + position] + words[first + position + length:]
+            aligner = block_align.align(kept)
+            spliced = 0
+            clean = []
+            for kind, block in aligner.blocks:
+                if (kind, block) in blocks:
+                    clean.append(blocks.index((kind, block)))
+                    continue
+                if clean:
+                    failures.append("gap of %d at word %d: a spliced block follows a clean one" % (length, position))
+                _, status = process_block(block)
+                if not status.uncorrectable:
+                    failures.append("gap of %d at word %d: spliced block is correctable" % (length, position))
+                spliced += 1
+
+            # Deliver every block from the first clean one on
+            if spliced == 0 or spliced > block_align.MISMATCH_LIMIT:
+                failures.append("gap of %d at word %d: %d spliced blocks" % (length, position, spliced))
+            if not clean or clean != list(range(clean[0], len(blocks))) or clean[0] - gap_block > 7:
+                failures.append("gap of %d at word %d: clean blocks %r" % (length, position, clean[:3]))
+            outcomes["spliced"] += spliced
+            outcomes["lost"] = max(outcomes["lost"], clean[0] - gap_block if clean else 0)
+            outcomes["most"] = max(outcomes["most"], spliced)
+            outcomes["dropped" if aligner.lock_losses else "relocked"] += 1
+    print("      gaps: %(spliced)d spliced blocks, at most %(most)d after one gap, "
+          "%(relocked)d found the next boundary, %(dropped)d dropped lock, "
+          "at most %(lost)d blocks lost" % outcomes)
+    return failures
+
+
 def check_lane_maps(rng):
     failures = []
     for lane_map, members in groups.LANE_MAPS.items():
@@ -307,6 +349,7 @@ SELF_CHECKS = [
     ("decoder against nearest-codeword search, weight 0 to 2", check_brute_force),
     ("decoder against nearest-codeword search, weight 3 to 6", check_heavy_patterns),
     ("uncorrectable and CRC error block rules", check_block_rules),
+    ("receive FIFO gap while hunting", check_fifo_gap),
     ("lane maps", check_lane_maps),
 ]
 

@@ -1177,6 +1177,7 @@ module rtmr_tb;
     logic [31:0] value;
     logic [3:0] corrupted;
     int count;
+    int spliced;
     int lane;
     t.lane_skew[1] = 28.0;
     t.plan_weight[PLAN_TRITS] = 10;
@@ -1233,7 +1234,8 @@ module rtmr_tb;
       t.fail($sformatf("EVENTS reads %h after four mismatches on lane 0", value));
     write_register(REG_EVENTS, value);
 
-    // Reset one receive domain just after its ALIGN block, while the other lane holds its own
+    // Reset one receive domain just after its ALIGN block, while the other lane holds its own. The
+    // held ALIGN block is dropped once all eight deskew slots fill behind it, with no deskew overflow.
     for (int n = 0; n < 4; n++) begin
       lane = n == 0 ? 1 : n == 1 ? 0 : n == 2 ? 3 : 2;
       wait_align_sent(lane);
@@ -1246,13 +1248,15 @@ module rtmr_tb;
       t.note($sformatf("receive reset of lane %0d just after its ALIGN block", lane));
       wait_aligned(4, 8000, "after a receive reset");
     end
-    read_register(REG_EVENTS, value);
-    write_register(REG_EVENTS, value);
+    expect_register(REG_EVENTS, 32'hf00, "EVENTS after receive resets behind ALIGN blocks");
+    write_register(REG_EVENTS, 32'hf00);
 
-    // Overflow the receive FIFO of lane 2 with a fast line clock. A short burst keeps the skew it
-    // leaves behind within the deskew buffer. Block align may then lock on a START word that was
-    // already in the FIFO ahead of a lost word, and the block that spans the gap reaches the FEC,
-    // so lane 2's counters and log are cleared once the lane has realigned.
+    // Overflow the receive FIFO of lane 2 with a fast line clock
+    // A short burst keeps the skew it leaves behind within the deskew buffer. Block align may lock on
+    // a START word that was already in the FIFO ahead of a lost word. It then hands the FEC up to four
+    // blocks spliced across the gap before it finds a boundary or drops lock, and each of them must
+    // count and log as uncorrectable and as nothing else.
+    drain_log(count);
     wait_before_align(2, 8);
     t.rx_base_period[2] = 0.6;
     #30.0;
@@ -1263,16 +1267,23 @@ module rtmr_tb;
     wait_aligned(4, 8000, "after a receive FIFO overflow");
     expect_register(REG_EVENTS, 32'h404, "EVENTS after a receive FIFO overflow on lane 2");
     write_register(REG_EVENTS, 32'h404);
+
+    // Count the spliced blocks
     t.log_stray[2] = 1;
     drain_log(count);
     t.log_stray[2] = 0;
+    spliced = t.stray_entries[2].size();
+    t.note($sformatf("%0d blocks spliced across the lost words", spliced));
+    if (spliced > 4)
+      t.fail($sformatf("%0d blocks spliced across one receive FIFO overflow, at most 4 expected", spliced));
+    for (int n = 1; n < spliced; n++)
+      if (t.stray_entries[2][n] != ((t.stray_entries[2][n - 1] + 1) & 16'hffff))
+        t.fail($sformatf("spliced blocks numbered %0d then %0d", t.stray_entries[2][n - 1], t.stray_entries[2][n]));
+    t.counter_min[2][2] += spliced;
+    t.counter_max[2][2] += spliced;
+    check_counters();
     t.log_next[2] = t.sent[2].size();
     t.new_segment(2, -1);
-    for (int k = 0; k < 4; k++) begin
-      write_register(counter_address(2, k), 32'h0);
-      t.counter_min[2][k] = 0;
-      t.counter_max[2][k] = 0;
-    end
 
     t.damage_enable = 1;
     run_blocks(40, 0);

@@ -107,7 +107,9 @@ package rtmr_tb_traffic;
     int              segment_start [4][$];
     int              segment_offset [4][$];
     bit              log_stray [4];
+    int              stray_entries [4][$];
     int              entries_popped = 0;
+    int              idle_drawn [longint];
     longint          slot_of_key [4][longint];
     longint          key_of_slot [4][longint];
     longint          block_cycles [4][$];
@@ -361,6 +363,7 @@ package rtmr_tb_traffic;
       logic [11:0] decoded [96];
       logic [13:0] trits [96];
       longint unsigned state;
+      longint key;
       plan_t plan;
       int record_index;
       int interleave;
@@ -492,6 +495,14 @@ package rtmr_tb_traffic;
       end else begin
         source_idle_next[lane] = 0;
       end
+
+      // Check that the group's other lanes drew the same idle words after this block
+      key = (longint'(source_epoch[lane]) << 32) | longint'(record.g);
+      if (!idle_drawn.exists(key))
+        idle_drawn[key] = source_idle_next[lane];
+      else if (idle_drawn[key] != source_idle_next[lane])
+        fail($sformatf("lane %0d drew %0d idle words after block g %0d of stream %0d, another lane of its group %0d",
+                       lane, source_idle_next[lane], record.g, source_epoch[lane], idle_drawn[key]));
       source_g[lane]++;
     endfunction
 
@@ -818,7 +829,10 @@ package rtmr_tb_traffic;
       if (kind != 1 && kind != 2)
         fail($sformatf("log entry %h has kind %0d", entry, kind));
       if (log_stray[lane]) begin
+        if (kind != 1)
+          fail($sformatf("log entry %h: a block spliced across lost words must be uncorrectable", entry));
         note($sformatf("log entry %h taken as a block spliced across lost words", entry));
+        stray_entries[lane].push_back(int'(entry[15:0]));
         return;
       end
       for (int s = log_next[lane]; s < sent[lane].size(); s++) begin
