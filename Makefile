@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures scan-shift reset-xcheck shift-cuts \
-    port-report
+    port-report hold-report pin-order
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -79,18 +79,34 @@ port-report-%: $(RTMR_OUT)/final.odb
 	  > $(RTMR_OUT)/reports/port_report_$*.txt 2>&1 || { tail -30 $(RTMR_OUT)/reports/port_report_$*.txt; exit 1; }
 	@sed -n '/^group/,$$p' $(RTMR_OUT)/reports/port_report_$*.txt
 
+# Hold buffers and hold slack by path class at FF and TT, both modes
+hold-report: $(RTMR_OUT)/final.odb
+	$(PYTHON) scripts/hold_report.py $(RTMR_OUT)/final.odb --out $(RTMR_OUT)/reports/hold --jobs 4 --threads 2
+	$(PYTHON) scripts/hold_report.py $(RTMR_OUT)/final.odb --out $(RTMR_OUT)/reports/hold_views --views-sdc \
+	  --jobs 4 --threads 2
+
+# PHY-side pin order, generated from the routed database
+pin-order: $(RTMR_OUT)/final.odb
+	PIN_ORDER_ODB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
+
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
-SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report
+# The sign-off command runs in the background with SIGNOFF_JOBS, while the
+# scripts take the remaining cores one after another.
+SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report hold-report pin-order
+SIGNOFF_JOBS ?= 8
 signoff: finish views
+	@mkdir -p $(RTMR_OUT)/reports
 	@passed=0; failed=0; failures=""; \
-	echo "signoff: signoff run signoff/rtmr.toml"; \
-	if signoff run signoff/rtmr.toml -j $(JOBS) --record; then passed=$$((passed+1)); \
-	else failed=$$((failed+1)); failures="$$failures signoff"; fi; \
+	echo "signoff: signoff run signoff/rtmr.toml, log in $(RTMR_OUT)/reports/signoff_run.log"; \
+	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) --record > $(RTMR_OUT)/reports/signoff_run.log 2>&1 & run=$$!; \
 	for step in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
 	done; \
+	echo "signoff: waiting for signoff run"; \
+	if wait $$run; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff"; fi; \
+	tail -25 $(RTMR_OUT)/reports/signoff_run.log; \
 	[ -z "$$failures" ] || echo "signoff: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
