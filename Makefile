@@ -8,7 +8,7 @@ RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.
 STDCELL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: help cases cases-check model-test lint bench mutants coverage latency ci clean signoff block-figures scan-shift reset-xcheck shift-cuts \
-    port-report hold-report pin-order
+    port-report hold-report pin-order unit-cells
 
 help:
 	@echo "make model-test   reference model self-checks"
@@ -85,6 +85,10 @@ hold-report: $(RTMR_OUT)/final.odb
 	$(PYTHON) scripts/hold_report.py $(RTMR_OUT)/final.odb --out $(RTMR_OUT)/reports/hold_views --views-sdc \
 	  --jobs 4 --threads 2
 
+# Cells and area per unit of the synthesized netlist
+unit-cells: $(RTMR_OUT)/synth.v
+	$(PYTHON) scripts/unit_cells.py $(RTMR_OUT)/synth.v --rst $(RTMR_OUT)/reports/unit_cells.rst
+
 # PHY-side pin order, generated from the routed database
 pin-order: $(RTMR_OUT)/final.odb
 	PIN_ORDER_ODB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
@@ -92,7 +96,7 @@ pin-order: $(RTMR_OUT)/final.odb
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
 # The sign-off command runs in the background with SIGNOFF_JOBS, while the
 # scripts take the remaining cores one after another.
-SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report hold-report pin-order
+SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report hold-report pin-order unit-cells
 SIGNOFF_JOBS ?= 8
 signoff: finish views
 	@mkdir -p $(RTMR_OUT)/reports

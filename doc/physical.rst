@@ -120,7 +120,9 @@ Pin order
 Pins are placed by script in lane order. On the west and east edges each
 lane has 114 pins at a pitch of 0.192 um (four M4 tracks), centred in its
 band. On the north edge, 143 pins stand at a pitch of 0.384 um (eight M5
-tracks), centred on the edge.
+tracks), centred on the edge. The layer and centre of every pin of the
+routed block are listed in Catboat-RTMR pin order, which ``make pin-order``
+generates from the routed database.
 
 =====  =====  ===============================================================
 Edge   Layer  Order, south to north or west to east
@@ -290,6 +292,25 @@ The scan chains are then stitched, ``repair_design`` fixes slew,
 capacitance and fanout (it also builds the ``scan_en`` tree), and detailed
 placement legalizes the cells. Timing is reported at this point, then
 ``repair_timing -setup`` runs and the cells are legalized again.
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port that carries data meets exactly one BUFx2 between its pin and
+the logic, because the PHY wrapper and the controller drive and load the
+block through their own wires. ``buffer_ports`` inserts the buffers before
+global placement, with ``scan_en`` freed from its case analysis for that
+step, because the resizer skips constant nets. The ``scan_in`` and
+``scan_out`` buffers are made by hand, because the chains are stitched only
+after global placement, and the stitch then connects to their far side.
+Each buffer is put in the free site nearest its pin, within 4 um, and fixed
+during global placement, so the placer packs the other cells around the
+1,021 buffers. The west and east edges hold 114 pins a lane at 0.192 um, so
+two columns of buffers line each edge. The clocks (their root buffer is
+their only load) and the 28 AXI inputs that nothing reads are left
+without one. ``make floorplan-check`` fails if a
+buffered port meets anything else or its buffer stands more than 5 um from
+its pin.
 
 Before and after global placement the flow stops with an error on any of
 these:
