@@ -263,13 +263,26 @@ Idle words of a group  every run    Every lane of a group draws the same
                                     draws another count fails the run. Only
                                     ``workload`` draws short runs, so only
                                     there can the counts differ.
-ALIGN held while       lineerrors   After the four receive resets that each
+ALIGN held while       lineerrors   After the five receive resets that each
 slots fill                          leave the partner lane holding its ALIGN
                                     block, ``EVENTS`` reads exactly 0xF00: lock
                                     lost on every lane and no deskew overflow.
                                     Lanes 2 and 3 each fill all eight slots
                                     behind the held block, which is then
                                     dropped.
+ALIGN held in slot 7   lineerrors   The last two resets are of lane 2. Before
+                                    each, the PHY of lanes 2 and 3 stalls for
+                                    78 words, so lane 3's ALIGN block lands in
+                                    slot 7 behind seven released blocks. Lane
+                                    3's line then runs at 3.0 ns for 400 ns,
+                                    and at 1.6 ns until the lost words are
+                                    back and 30 ns more, which puts the
+                                    second pass in the phase of the first.
+                                    The released blocks leave faster than new
+                                    blocks arrive, and the eighth pending
+                                    block goes into slot 6. A slot that the
+                                    first pass fails to free shows in the
+                                    second as a lane 3 deskew overflow.
 Receive FIFO overflow  lineerrors   The log is drained before the burst. After
 while hunting                       it, every lane 2 entry is taken as a
                                     spliced block, which must be of kind 1
@@ -336,8 +349,8 @@ locked-clock run above would also give each lane's due cycle.
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The mutants group catches 27 of 30 drawn mutants and 20 of 20 in control
-logic. Three survive.
+The mutants group catches 28 of 30 drawn mutants and 20 of 20 in control
+logic. Two survive.
 
 ====  ==========================================  ===========================
 No.   Change                                      Why no bench catches it
@@ -350,29 +363,6 @@ No.   Change                                      Why no bench catches it
                                                   write, 4.3 x 10^9 core
                                                   cycles, out of reach as for
                                                   saturation.
-26    Entry 7 of lane 3's pending list is never   The tool's runs start every
-      written, so it keeps its start value        register at all ones, so the
-                                                  entry holds 7. A lane fills
-                                                  its eighth pending entry only
-                                                  when all eight slots are
-                                                  used, and the last free slot
-                                                  is then 7 unless the gearbox
-                                                  still reads a lower one. The
-                                                  bench reaches eight pending
-                                                  blocks on lane 3 in
-                                                  ``lineerrors``, always into
-                                                  slot 7. Scratch runs with a
-                                                  PHY stall of 20 to 80 words
-                                                  on lanes 2 and 3 before the
-                                                  ALIGN block also put it in
-                                                  slot 7, because the backlog
-                                                  drains before the seventh
-                                                  pending block arrives, and
-                                                  from 68 words on lane 2's
-                                                  deskew buffer overflows. A
-                                                  stall on lane 3 alone broke
-                                                  the group's start words. No
-                                                  case was added.
 27    ``take_drop`` no longer excludes            Unreachable. Group control
       ``head_release``                            registers ``head_drop`` from
                                                   a term that contains
@@ -387,11 +377,23 @@ No.   Change                                      Why no bench catches it
                                                   as a survivor.
 ====  ==========================================  ===========================
 
+Mutant 26 leaves entry 7 of lane 3's pending list at its start value of
+7. It is caught by the case "ALIGN held in slot 7" in ``lineerrors``. The
+eighth pending block goes into slot 6, but the mutant drops slot 7 in its
+place and slot 6 stays in use. The second pass then finds only seven free
+slots, and lane 3's deskew buffer overflows. The slot of every pending
+block was read in a scratch build with a probe bound to ``rtmr_deskew``,
+because no port shows it. A PHY stall alone cannot reach this state. Slot
+7 is taken only when slots 0 to 6 are in use, and with the line and the
+PHY at the same rate a slot is freed no faster than a block arrives, so
+the buffer fills and the held ALIGN block is dropped before the eighth
+pending block. Lane 3's line is therefore slowed for 400 ns.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each new check was run once on a deliberately bad input in a scratch copy
-of the bench or model outside the repository.
+of the bench, model or RTL outside the repository.
 
 ==============================  ==============================================
 Check                           Bad input and result
@@ -405,6 +407,12 @@ ALIGN held while slots fill     0x700 expected instead of 0xF00. The run
                                 fails: "EVENTS after receive resets behind
                                 ALIGN blocks reads 00000f00, expected
                                 00000700".
+ALIGN held in slot 7            Entry 7 of lane 3's pending list never
+                                written (mutant 26). The second pass
+                                overflows lane 3's deskew buffer and the run
+                                fails: "EVENTS after receive resets behind
+                                ALIGN blocks reads 00000f80, expected
+                                00000f00".
 Spliced block kind              A lane 2 entry of kind 2 fed to the log check
                                 while spliced blocks are counted. The run
                                 fails: "log entry 800a0005: a block spliced

@@ -1236,8 +1236,20 @@ module rtmr_tb;
 
     // Reset one receive domain just after its ALIGN block, while the other lane holds its own. The
     // held ALIGN block is dropped once all eight deskew slots fill behind it, with no deskew overflow.
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 5; n++) begin
       lane = n == 0 ? 1 : n == 1 ? 0 : n == 2 ? 3 : 2;
+
+      // Stall the PHY of lanes 2 and 3 for 78 words
+      // Lane 3's held ALIGN block then lands in slot 7, behind seven released blocks. A longer
+      // stall overflows lane 2's deskew buffer before its reset.
+      if (n >= 3) begin
+        wait_before_align(2, 3);
+        for (int l = 2; l < 4; l++) begin
+          t.stall_from[l] = t.base_slot[0] + 2;
+          t.stall_to[l] = t.base_slot[0] + 80;
+        end
+      end
+
       wait_align_sent(lane);
       wait_cycles(10 * (n % 2));
       for (int l = 0; l < 4; l++)
@@ -1245,6 +1257,18 @@ module rtmr_tb;
           t.start_resync(l, l == lane, 1, $realtime);
       rx_rst_n[lane] = 1'b0;
       #12.0 rx_rst_n[lane] = 1'b1;
+
+      // Slow lane 3's line for 400 ns, then win the words back
+      // The released blocks must leave faster than blocks arrive, or the buffer fills and drops
+      // the ALIGN block early. The eighth pending block then takes a slot below 7. The second
+      // pass needs all eight slots again, so it finds a slot lost in the first. The fast stretch
+      // runs 30 ns past the lost words, which puts the second pass in the phase of the first.
+      if (n >= 3) begin
+        #8.0 t.rx_base_period[3] = 3.0;
+        #400.0 t.rx_base_period[3] = 1.6;
+        #((400.0 / 2.1875 - 400.0 / 3.0) / (1.0 / 1.6 - 1.0 / 2.1875) + 30.0);
+        t.rx_base_period[3] = 2.1875;
+      end
       t.note($sformatf("receive reset of lane %0d just after its ALIGN block", lane));
       wait_aligned(4, 8000, "after a receive reset");
     end
