@@ -249,9 +249,13 @@ Function bench cases
 --------------------
 
 The function bench is ``rtmr_tb`` with its traffic and scoreboard package,
-run nine times by the sign-off bench group (``make bench``). This section
-lists the cases that target single rules of Catboat-RTMR specification and
-Catboat-RTMR interface, and the rules that the bench cannot reach.
+run nine times by the sign-off bench group (``make bench``). A tenth run,
+``locked``, is declared as an extra bench in the sign-off configuration.
+The coverage and mutant groups run it, but the bench and gate-level groups
+do not, because they take their runs from the design's own list. This
+section lists the cases that target single rules of Catboat-RTMR
+specification and Catboat-RTMR interface, and the rules that the bench
+cannot reach.
 
 =====================  ===========  ==========================================
 Case                   Run          What must hold
@@ -291,7 +295,83 @@ while hunting                       it, every lane 2 entry is taken as a
                                     must equal the scoreboard's count plus the
                                     spliced blocks, and every other counter the
                                     scoreboard's count. No counter is cleared.
+Clear in the cycle of  locked       A clear of ``CORR_SYM2`` keeps an
+an increment                        increment of 2 exactly where a read at
+                                    the same offset misses it. The trials
+                                    cover both sides of the increment's
+                                    cycle, one core cycle apart.
+Set and clear of       locked       A write of 1 to ``LOG_STATUS[8]`` leaves
+``LOG_STATUS[8]``                   the bit set exactly where a read at the
+                                    same offset misses the dropped entry,
+                                    with the log held full from lane 0.
+Log order within four  locked       One uncorrectable block on each lane,
+cycles                              with group 0 delayed by 0 to 4 core
+                                    cycles. The four entries must come out
+                                    by due cycle and then by lane: 0, 1, 2, 3
+                                    with no delay, else 2, 3, 0, 1.
 =====================  ===========  ==========================================
+
+Locked line clocks
+~~~~~~~~~~~~~~~~~~
+
+In the ``locked`` run every ``rx_clkN`` runs at exactly two ``core_clk``
+periods (1.882352 ns), with its rising edge a quarter of a core period after
+a ``core_clk`` edge. The lanes start together without skew, draw no short
+runs and are damaged only where a case asks for it, and every ``tx_readyN``
+is held high. Every block of every lane then ends on the same phase of
+``core_clk``, and the latency from its last line word to the registers is
+the same for every block.
+
+Each trial queues three clean blocks and one damaged block on a lane. Once
+the damaged block's last word has been sent, the bench waits some
+``axi_clk`` cycles and offers a read or a write. The offset of a trial is
+the number of core cycles from the last word to the offer. A read and a
+write offered at the same offset reach the registers in the same core
+cycle, because the slave passes both through one request path. A read
+returns the value held before that cycle, so it misses an event of the
+same cycle and of every later one. The write keeps the event if it comes
+in the same cycle or later, by the interface's rule. At every offset the
+write must therefore keep the event exactly when the read misses it. A
+register that let the write win in the same cycle would fail at the
+largest offset at which the read misses.
+
+Offers leave on ``axi_clk`` edges, so one pass of trials covers offsets two
+core cycles apart. After the first pass every line clock is stretched once
+by one core period, which moves the line by one core cycle against
+``axi_clk``, and the second pass covers the offsets in between. In each
+pass the bench finds the first delay at which a read sees the event, then
+offers a read and a write at each of the two delays before it, at that
+delay and at the one after. The run fails unless:
+
+* every write keeps the event exactly where the read at its offset misses
+  it,
+* a read and a write at the same delay have the same offset,
+* the reads see the event from one offset on and never before it,
+* both passes are in the trials, with odd and even offsets, and
+* a trial lies one core cycle after the last offset at which a read misses.
+
+The trial at that last offset is the one in the cycle of the event. With
+core_clk at 0.941176 ns the run gives these offsets.
+
+======================  ===========  ====================  =================
+Race                    Trials       Same-cycle offset     Write at that
+                                                           offset
+======================  ===========  ====================  =================
+``CORR_SYM2`` clear     8 reads and  44 core cycles        Increment kept
+                        8 writes
+``LOG_STATUS[8]``       8 reads and  45 core cycles        Bit left set
+clear                   8 writes
+======================  ===========  ====================  =================
+
+For the log order, the bench stretches the clocks of lanes 0 and 1 once by
+one core period after each round, so that group 0 falls one more core cycle
+behind group 1. The due cycle of an entry is taken as the core cycle of its
+block's last word plus a latency that is the same for all four lanes,
+because their pipelines are identical and each group is deskewed from its
+own lanes alone. The bench checks that the four last words lie in the
+expected cycles before it compares the popped lanes.
+
+The run simulates 17 us in about 3 s.
 
 Spliced blocks
 ~~~~~~~~~~~~~~
@@ -329,22 +409,22 @@ every 16 cycles, which is 8.6 x 10^9 core cycles (8.1 s at 1.0625 GHz).
 The bench simulates about 6 to 7 us of traffic per second, so this would
 take about two weeks. The saturating branch of the counter stays uncovered.
 
-Clear or set in the cycle of the event. The ``registers`` run sweeps a
-clear of ``CORR_SYM2`` across an increment of 2 and sees the increment both
-kept and cleared, but no port shows the cycle of the increment. A clear one
-cycle before the increment leaves the same value as a clear in the same
-cycle, so the run cannot show which of its trials was the same cycle. The
-same holds for ``LOG_STATUS[8]`` set and cleared in one cycle. A run with
-the receive clocks locked to exactly two ``core_clk`` periods, and lanes
-one ``core_clk`` period apart, would give a fixed latency from line to
-registers. A read and a write issued at the same delay then land in the
-same cycle, and the write must keep the increment exactly when the read
-does not yet see it. This run has not been written.
+Gate-level runs of the locked-clock cases. The ``locked`` run is an extra
+bench, so the gate-level group does not run it on the netlists. It was run
+once outside the group with that group's builds of ``synth.v`` and the final
+netlist, from one random start and from all ones, and gave the offsets
+above on both. It can join the design's own runs, where it would add about
+3 s to the 32 s that the nine runs take together. That list is part of the
+synthesis stage's inputs, so the run joins it with the next change that
+rebuilds the block anyway.
 
-Log order within four cycles. The bench checks the order of each lane's
-entries and their block numbers, but not the order between lanes whose
-entries fall due within four cycles of each other, for the same reason. The
-locked-clock run above would also give each lane's due cycle.
+Events other than those raced. The locked-clock run races a clear against
+``CORR_SYM2`` of lane 2 and against ``LOG_STATUS[8]`` only. The other
+counters share the same logic. A clear of ``EVENTS`` in the cycle of its
+event and a pop in the cycle of a push into the full log are not raced.
+
+Due cycles. The log order case takes the latency from line to log as the
+same for every lane and does not measure it lane by lane.
 
 Mutant survivors
 ~~~~~~~~~~~~~~~~
@@ -423,4 +503,39 @@ Spliced block count             ``UNCORR_BLK2`` expected one higher. The run
 Model gap self-test             Block align never drops lock on mismatches.
                                 The self-test fails with up to 28 spliced
                                 blocks after one gap.
+Clear in the cycle of an        A clear that wins over the increment of the
+increment                       same cycle. The run fails: "CORR_SYM2 clear
+                                against its increment, 44 core cycles after
+                                the line: the read missed the event and the
+                                write cleared it".
+Set and clear of                A clear of ``LOG_STATUS[8]`` that wins over
+``LOG_STATUS[8]``               the set. The run fails: "LOG_STATUS[8] clear
+                                against its set, 45 core cycles after the
+                                line: the read missed the event and the
+                                write cleared it".
+Both axi_clk phases             Line clocks stretched by two core periods
+                                between the passes. The run fails:
+                                "CORR_SYM2 clear against its increment:
+                                every trial was offered in the same axi_clk
+                                phase".
+Same offset for read and write  Write offset counted one core cycle late. The
+                                run fails: "race 0: a read and a write at
+                                delay 20 were offered 42 and 43 core cycles
+                                after the line".
+Reads see from one offset on    The first read trial of a pass taken as
+                                seeing the event and its write as clearing
+                                it. The run fails: "CORR_SYM2 clear against
+                                its increment: a read at offset 42 saw the
+                                event and one at 44 missed it".
+Trial after the same cycle      Trials from the first seeing delay on left
+                                out. The run fails: "CORR_SYM2 clear against
+                                its increment: no trial one core cycle after
+                                offset 44".
+Log order within four cycles    Ties ordered from lane 3 down. The run fails:
+                                "log order, group 0 0 cycles behind: entry 0
+                                is from lane 0, expected lane 3".
+Group delay of the log order    One core cycle more delay expected. The run
+                                fails: "log order: the last words of lanes 0
+                                to 3 are in core cycles 15995, 15995, 15995
+                                and 15995, expected group 0 0 behind".
 ==============================  ==============================================

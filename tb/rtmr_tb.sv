@@ -19,6 +19,7 @@ module rtmr_tb;
   localparam logic [1:0]  OKAY           = 2'b00;
   localparam logic [1:0]  SLVERR         = 2'b10;
   localparam int          AXI_TIMEOUT    = 200;
+  localparam int          RACE_START     = 16;
 
   // Ports
   logic         core_clk = 1'b0;
@@ -146,7 +147,8 @@ module rtmr_tb;
         #(edge_time - $realtime);
         rx_clk[lane] = 1'b1;
         rx_data[lane] <= t.source_word(lane);
-        period = t.rx_period(lane, edge_time);
+        period = t.rx_period(lane, edge_time) + t.rx_slip[lane];
+        t.rx_slip[lane] = 0.0;
         #(0.5 * period);
         rx_clk[lane] = 1'b0;
         edge_time += period;
@@ -213,6 +215,7 @@ module rtmr_tb;
   axi_request_t axi_queue [$];
   int           axi_issued = 0;
   int           axi_completed = 0;
+  real          axi_offer_time = 0.0;
   logic [31:0]  axi_read_data;
   logic [1:0]   axi_response;
 
@@ -237,6 +240,7 @@ module rtmr_tb;
         s_axi_araddr = request.address;
         s_axi_arvalid = 1'b1;
       end
+      axi_offer_time = $realtime;
       address_done = 0;
       data_done = !request.write;
       waited = 0;
@@ -1314,6 +1318,242 @@ module rtmr_tb;
     final_checks();
   endtask
 
+  // Locked line clocks
+
+  typedef struct {
+    int offset;
+    bit read_seen;
+    bit write_kept;
+  } race_t;
+
+  // Queue three clean blocks and one of a plan, and return the index of the last
+  function automatic int queue_race_block(int lane, plan_t plan);
+    repeat (3)
+      t.forced_plan[lane].push_back(PLAN_CLEAN);
+    t.forced_plan[lane].push_back(plan);
+    return t.sent[lane].size() + t.forced_plan[lane].size() - 1;
+  endfunction
+
+  // Offer an access some axi_clk cycles after the last word of a block
+  task automatic access_after(int lane, int seq, int delay, bit write, logic [11:0] address, logic [31:0] data,
+                              output logic [31:0] read_data, output int offset);
+    logic [1:0] response;
+    while (t.sent[lane].size() <= seq || t.sent[lane][seq].last_time == 0.0)
+      @(negedge axi_clk);
+    repeat (delay)
+      @(negedge axi_clk);
+    axi_access(write, address, data, 4'hf, read_data, response);
+    if (response != OKAY)
+      t.fail($sformatf("access to %h in a race answered %b", address, response));
+    offset = int'($floor((axi_offer_time - t.sent[lane][seq].last_time) / t.core_period));
+  endtask
+
+  // Race a read or a write against the register event of one block
+  task automatic race_trial(int kind, int delay, bit write, output int offset, output bit survived);
+    logic [31:0] value;
+    int seq;
+    if (kind == 0) begin
+      write_register(counter_address(2, 0), 32'h0);
+      seq = queue_race_block(2, PLAN_TWO_ERRORS);
+      access_after(2, seq, delay, write, counter_address(2, 0), 32'h0, value, offset);
+    end else begin
+      write_register(REG_LOG_STATUS, 32'h100);
+      expect_register(REG_LOG_STATUS, 32'h10, "LOG_STATUS before an overflow race");
+      seq = queue_race_block(0, PLAN_UNCORRECTABLE);
+      access_after(0, seq, delay, write, REG_LOG_STATUS, 32'h100, value, offset);
+    end
+    while (t.next_seq[kind == 0 ? 2 : 0] <= seq)
+      wait_cycles(8);
+    wait_cycles(40);
+
+    // Read what the event left
+    if (kind == 0) begin
+      if (write)
+        read_register(counter_address(2, 0), value);
+      if (value != 0 && value != 2)
+        t.fail($sformatf("CORR_SYM2 reads %0d after a %s near an increment of 2", value,
+                         write ? string'("clear") : string'("read")));
+      survived = value == 2;
+    end else begin
+      if (write)
+        read_register(REG_LOG_STATUS, value);
+      if (value != 32'h10 && value != 32'h110)
+        t.fail($sformatf("LOG_STATUS reads %h after a %s near an overflow", value,
+                         write ? string'("clear") : string'("read")));
+      survived = value[8];
+    end
+  endtask
+
+  // Find the first delay at which a read sees the event, then read and write at the delays around it
+  task automatic race_sweep(int kind, int start, inout race_t results [$]);
+    int first;
+    int offset;
+    int write_offset;
+    bit seen;
+    bit kept;
+    first = -1;
+    for (int delay = start; delay < start + 12 && first < 0; delay++) begin
+      race_trial(kind, delay, 0, offset, seen);
+      if (seen)
+        first = delay;
+    end
+    if (first <= start) begin
+      t.fail($sformatf("race %0d: a read from delay %0d on %s the event", kind, start,
+                       first < 0 ? string'("never sees") : string'("always sees")));
+      return;
+    end
+    t.note($sformatf("race %0d: a read first sees the event at delay %0d", kind, first));
+    for (int delay = first - 2; delay <= first + 1; delay++) begin
+      race_trial(kind, delay, 0, offset, seen);
+      race_trial(kind, delay, 1, write_offset, kept);
+      if (write_offset != offset)
+        t.fail($sformatf("race %0d: a read and a write at delay %0d were offered %0d and %0d core cycles after the line",
+                         kind, delay, offset, write_offset));
+      results.push_back('{offset, seen, kept});
+    end
+  endtask
+
+  // A read sees only events of earlier cycles, and a write in the cycle of an event must leave it, so
+  // at every offset the write keeps the event exactly when the read misses it.
+  task automatic check_race(race_t results [$], string what);
+    int same;
+    bit parity [2];
+    same = -1000;
+    parity = '{0, 0};
+    foreach (results[n]) begin
+      parity[results[n].offset & 1] = 1;
+      if (results[n].write_kept == results[n].read_seen)
+        t.fail($sformatf("%s, %0d core cycles after the line: the read %s the event and the write %s it", what,
+                         results[n].offset, results[n].read_seen ? string'("saw") : string'("missed"),
+                         results[n].write_kept ? string'("kept") : string'("cleared")));
+      if (!results[n].read_seen && results[n].offset > same)
+        same = results[n].offset;
+    end
+    foreach (results[n])
+      if (results[n].read_seen && results[n].offset < same)
+        t.fail($sformatf("%s: a read at offset %0d saw the event and one at %0d missed it", what,
+                         results[n].offset, same));
+    if (!parity[0] || !parity[1])
+      t.fail($sformatf("%s: every trial was offered in the same axi_clk phase", what));
+    foreach (results[n])
+      if (results[n].offset == same + 1)
+        parity[0] = 0;
+    if (parity[0])
+      t.fail($sformatf("%s: no trial one core cycle after offset %0d", what, same));
+    t.note($sformatf("%s: %0d trials, the event is in the access cycle at offset %0d and the write kept it", what,
+                     results.size(), same));
+  endtask
+
+  // Damage the same block on every lane, and pop its four entries
+  task automatic log_order_round(int lag);
+    int seq [4];
+    int due [4];
+    int order [4];
+    int swap;
+    logic [31:0] entry;
+    while (t.sent[0].size() != t.sent[1].size() || t.sent[0].size() != t.sent[2].size()
+           || t.sent[0].size() != t.sent[3].size())
+      wait_cycles(1);
+    for (int l = 0; l < 4; l++)
+      seq[l] = queue_race_block(l, PLAN_UNCORRECTABLE);
+    for (int l = 0; l < 4; l++)
+      while (t.next_seq[l] <= seq[l])
+        wait_cycles(8);
+    wait_cycles(40);
+
+    // Order by due cycle, then by lane
+    for (int l = 0; l < 4; l++) begin
+      due[l] = int'($floor(t.sent[l][seq[l]].last_time / t.core_period));
+      order[l] = l;
+    end
+    if (due[0] - due[2] != lag || due[0] != due[1] || due[2] != due[3])
+      t.fail($sformatf("log order: the last words of lanes 0 to 3 are in core cycles %0d, %0d, %0d and %0d, expected group 0 %0d behind",
+                       due[0], due[1], due[2], due[3], lag));
+    for (int n = 1; n < 4; n++)
+      for (int m = n; m > 0 && due[order[m]] < due[order[m - 1]]; m--) begin
+        swap = order[m];
+        order[m] = order[m - 1];
+        order[m - 1] = swap;
+      end
+
+    // Pop and compare
+    for (int n = 0; n < 4; n++) begin
+      read_register(REG_LOG_POP, entry);
+      if (!entry[31]) begin
+        t.fail($sformatf("log order, group 0 %0d cycles behind: the log read empty after %0d entries", lag, n));
+        break;
+      end
+      t.check_log_entry(entry);
+      if (int'(entry[17:16]) != order[n])
+        t.fail($sformatf("log order, group 0 %0d cycles behind: entry %0d is from lane %0d, expected lane %0d",
+                         lag, n, entry[17:16], order[n]));
+    end
+    t.note($sformatf("log order with group 0 %0d core cycles behind: lanes %0d, %0d, %0d, %0d", lag,
+                     order[0], order[1], order[2], order[3]));
+  endtask
+
+  task automatic run_locked();
+    race_t counter_results [$];
+    race_t overflow_results [$];
+    logic [31:0] value;
+    for (int l = 0; l < 4; l++) begin
+      t.rx_base_period[l] = 2.0 * t.core_period;
+      t.rx_ppm[l] = 0.0;
+      t.rx_phase[l] = 1.0 + 4.25 * t.core_period;
+      t.lane_skew[l] = 0.0;
+    end
+    t.tx_word_period[0] = 0.0;
+    t.tx_word_period[1] = 0.0;
+    t.damage_enable = 0;
+    t.watchdog_ns = 60000.0;
+    configured = 1;
+
+    start_traffic();
+    wait_aligned(4, 3000, "start");
+
+    // Fill the log from lane 0
+    repeat (16)
+      t.forced_plan[0].push_back(PLAN_UNCORRECTABLE);
+    while (t.forced_plan[0].size() > 0)
+      wait_cycles(32);
+    wait_aligned(2, 3000, "filling the log");
+    expect_register(REG_LOG_STATUS, 32'h10, "LOG_STATUS when full");
+
+    // Race in both axi_clk phases
+    for (int pass = 0; pass < 2; pass++) begin
+      race_sweep(0, RACE_START, counter_results);
+      race_sweep(1, RACE_START, overflow_results);
+      t.note($sformatf("pass %0d raced", pass));
+      for (int l = 0; l < 4; l++)
+        t.rx_slip[l] = t.core_period;
+      wait_cycles(200);
+    end
+    check_race(counter_results, "CORR_SYM2 clear against its increment");
+    check_race(overflow_results, "LOG_STATUS[8] clear against its set");
+
+    // Empty the log and clear what the races left
+    for (int n = 0; n < 16; n++) begin
+      read_register(REG_LOG_POP, value);
+      if (!value[31])
+        t.fail($sformatf("the full log read empty after %0d pops", n));
+      t.check_log_entry(value);
+    end
+    t.log_next[0] = t.sent[0].size();
+    write_register(REG_LOG_STATUS, 32'h100);
+    write_register(counter_address(2, 0), 32'h0);
+    t.counter_min[2][0] = 0;
+    t.counter_max[2][0] = 0;
+
+    // Delay group 0 one core cycle at a time
+    for (int lag = 0; lag <= 4; lag++) begin
+      log_order_round(lag);
+      t.rx_slip[0] = t.core_period;
+      t.rx_slip[1] = t.core_period;
+      wait_cycles(100);
+    end
+    final_checks();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1347,6 +1587,7 @@ module rtmr_tb;
       "txskew":     run_txskew();
       "registers":  run_registers();
       "lineerrors": run_lineerrors();
+      "locked":     run_locked();
       default:      t.fail($sformatf("unknown test %s", name));
     endcase
     if (!t.failed)
