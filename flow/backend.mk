@@ -98,6 +98,8 @@ $(RTMR_OUT)/8_1_eco_shift.odb: $(STAMPS)/eco.sum
 	    || { tail -30 $(LOGS)/eco_$$mode.log; exit 1; }; \
 	done
 	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	@# A database copied unchanged keeps the date of the routed one, which would rerun this stage
+	@touch $(RTMR_OUT)/8_1_eco_func.odb $@
 
 # Fill, final database and GDS
 $(RTMR_OUT)/final.odb: $(STAMPS)/finish.sum
