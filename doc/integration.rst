@@ -18,9 +18,50 @@ times the paths between the two as synchronous single-cycle paths. Each
 onto lane N and is asynchronous to everything else. In scan shift mode all
 six clock ports must be driven from the one test clock.
 
-The block's trees are built for an insertion delay of at most 350 ps, to
-match the PHY wrapper and the controller, which capture on trees balanced
-to that figure.
+The block's trees are built for an insertion delay of at most 350 ps. The
+PHY wrapper and the controller capture on trees of 350 ps at SS, and this
+block's registers sit at about 250 ps, so its port budgets on the east and
+north edges count from 100 ps after its own mean register arrival (output
+hold and input setup). The offset is kept at every corner, which is
+pessimistic at FF, where both trees are shorter. The receive inputs are
+captured on the falling edge of ``rx_clkN`` and are budgeted from the edge
+at the pin (875 ps setup, 120 ps hold), with no neighbour offset.
+
+These are the insertion delays and skews of the routed, extracted block, as
+``make clock-report`` gives them in the run signoff-third.
+
+============  ======  =========  =============  ===========  ==================
+Clock         Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Register skew (ps)
+============  ======  =========  =============  ===========  ==================
+``core_clk``  SS      252.6      236.5          263.1        26.6
+``core_clk``  TT      189.6      177.1          199.8        22.7
+``core_clk``  FF      154.9      144.1          165.7        21.6
+``axi_clk``   SS      248.4      245.9          251.0        5.0
+``axi_clk``   TT      179.7      177.5          182.1        4.6
+``axi_clk``   FF      139.6      137.4          142.0        4.6
+``rx_clk0``   SS      252.7      240.5          271.3        30.8
+``rx_clk0``   TT      183.6      174.9          197.3        22.4
+``rx_clk0``   FF      144.7      137.9          157.5        19.6
+``rx_clk1``   SS      246.3      235.2          263.5        28.2
+``rx_clk1``   TT      179.0      171.2          189.8        18.6
+``rx_clk1``   FF      141.3      135.1          150.3        15.2
+``rx_clk2``   SS      247.4      222.5          258.9        36.4
+``rx_clk2``   TT      179.9      163.2          187.7        24.4
+``rx_clk2``   FF      141.7      129.6          147.2        17.5
+``rx_clk3``   SS      248.5      235.1          264.2        29.1
+``rx_clk3``   TT      180.5      171.8          190.0        18.2
+``rx_clk3``   FF      142.2      135.8          150.1        14.2
+============  ======  =========  =============  ===========  ==================
+
+The six tree means lie within 6.4 ps of each other at SS, 10.6 ps at TT and
+15.3 ps at FF. The ``core_clk`` figures are for its registers. With its
+register files counted, the sinks of ``core_clk`` spread over 35.9 ps at
+SS.
+
+Note that ``axi_clk`` and each ``rx_clkN`` are delayed at their port by a
+chain of BUFx2 cells, so that all six trees land within 30 ps of each
+other. Your clock unit must keep ``core_clk`` and ``axi_clk`` edge-aligned
+at the two pins.
 
 Resets
 ------
@@ -61,3 +102,91 @@ SLVERR.
 Lane map changes are mode changes: every lane drops lock and both groups
 realign on their next ALIGN blocks. Write ``LANE_MAP`` only during link
 retraining, when the far ends send ALIGN blocks.
+
+Scan
+----
+
+The block holds 16 scan chains of SDFH and SDFL flip-flops, stitched by
+domain so that no chain crosses a clock tree. In shift mode
+(``scan_en`` high) you must drive all six clock ports from the one test
+clock (``scan_clk`` in ``constraints/shift.sdc``, 10 ns) and hold every
+reset port high. Each ``scan_in`` and ``scan_out`` is gated by
+``scan_en`` inside the block, so the scan ports are constant in
+functional mode.
+
+=============  ==========  ===========================  =================
+Chains         Domain      Ports                        Flip-flops each
+=============  ==========  ===========================  =================
+0 to 10        core_clk    ``scan_in[0:10]``,           1,301 or 1,302
+                           ``scan_out[0:10]``
+11             axi_clk     ``scan_in[11]``,             73
+                           ``scan_out[11]``
+12 to 15       rx_clk0 to  ``scan_in[12:15]``,          1,234
+               rx_clk3     ``scan_out[12:15]``
+=============  ==========  ===========================  =================
+
+The falling-edge capture registers of each receive lane head their chain.
+The chains invert at every stage, because the scan flip-flops have a QN
+output only, so a pattern shifts out inverted after an odd number of
+stages.
+
+Power
+-----
+
+The supply pins are the VDD and VSS straps on M9 (1.6 um wide at a
+21.6 um pitch), which run over the whole block. Straps on M8 cross them at
+the same pitch, and the grid steps down through M7, M6 and M5 to the M1 and
+M2 rails. Connect the chip grid to every M9 strap. The block's own static
+drop, with ideal supplies at its M9 pins, is 1.78% on VDD and 1.90% on VSS of the 0.63 V
+supply, at 134.9 mW at TT on the workload run (run signoff-third). The chip's own grid down to the M9
+pins adds to it, so the chip must keep its share of the IR-drop budget
+below the rest of the 2% limit, or sign off the two drops together.
+
+Register files
+--------------
+
+The eight register files are ``fakeregfile_128x64`` macros of the ASAP7
+platform. Their Liberty view is typical only and carries no power, so
+the block times them with a 10% derate each way and counts 3.5 mW in each
+for IR drop. Their simulation model (``sim/fakeregfile_128x64.v``) writes
+under the bit mask on ``wclk`` and returns the old word when a read and a
+write meet on one address. It has no timing checks and no power. Every
+figure that rests on the register files, the power and IR drop above and
+the timing of their pins, is therefore an estimate.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the routed database into
+``build/rtmr/views``.
+
+================================  ======================  ====================
+View                              Corner and mode         Leaves out
+================================  ======================  ====================
+``rtmr.gds``                      layout                  nothing
+``rtmr.lef``                      abstract                the inside of the
+                                                          block, except
+                                                          obstructions by
+                                                          layer
+``rtmr.v``                        netlist                 fill, tap and decap
+                                                          cells
+``rtmr_SS.lib``, ``rtmr_TT.lib``  SS, TT and FF, func     shift mode, and the
+``rtmr_FF.lib``                                           register files'
+                                                          power
+``rtmr_SS.spef`` and the others   one extraction, named   corners, because
+                                  for each corner         ASAP7 has one set of
+                                                          extraction rules
+``rtmr_func.sdc``,                func and shift, TT      ``set_driving_cell``
+``rtmr_shift.sdc``
+================================  ======================  ====================
+
+Each Liberty view is written in a session of its own, because with several
+corners loaded the fast view takes the slow clock-to-output. The views'
+constraints leave ``set_driving_cell`` out, so every view assumes an ideal
+transition at the clock ports. ``write_timing_model`` would otherwise count
+the clock port's driving cell into every arc, and your chip timing would
+add its own clock tree's transition a second time. Hold inside the block
+under these constraints is +6.0 ps at FF, +10.5 ps at TT and +6.3 ps at SS in the
+functional mode (run signoff-third), and ``make hold-report`` finds at
+least +6.0 ps at FF and +8.9 ps at TT in both modes under them.
+

@@ -327,9 +327,12 @@ these:
 Results
 ~~~~~~~
 
-These are the figures of the last complete run, on the RTL as it stood when
+These are the figures of the run place-first, on the RTL as it stood when
 it started. Timing is at SS with ideal clocks, 5% OCV and the setup
-uncertainty, with wire parasitics estimated from the placement.
+uncertainty, with wire parasitics estimated from the placement. On the
+frozen RTL, with the port buffers, the clean build of the run
+rebuild-port-buffers placed at -65.3 ps before ``repair_timing`` and
++7.0 ps after it, in 456 s of global placement.
 
 ====================================  ==============================
 Figure                                Value
@@ -397,6 +400,15 @@ core_clk tree and about 7 ps off a chain. The shift step repairs hold with
 so that the port budgets follow the built tree, and repairs setup and then
 hold at SS and FF.
 
+Hold is repaired to a margin of 12 ps (``HOLD_MARGIN_PS``) at the tree,
+global-route and ECO stages, in both modes. With a margin of 5 ps the
+routed, extracted block kept only 1.1 ps at FF, because detailed routing
+took about 4 ps off the estimate. The views' constraints, which leave the
+clock ports' driving cell out, take another 4 ps, and a chip that times the
+block flat with its own clock tree typically sees a few ps less than the
+block alone. The hold buffers stay far under their 8% share of the cell
+area at this margin.
+
 Routing and ECO
 ---------------
 
@@ -412,20 +424,22 @@ few router jogs with no end extension, so every wire rectangle of the
 database that the stream lacks is added to it (``flow/wires.tcl``,
 ``flow/add_wires.py``).
 
-These are the figures of the routed block on extracted wires.
+These are the figures of the routed block on extracted wires, from the
+clean build of the run signoff-third.
 
 ====================================  ==============================
 Figure                                Value
 ====================================  ==============================
-Setup WNS, func, SS                   +29.4 ps
-Hold WNS, func, FF                    +1.1 ps
-Hold WNS, shift, FF                   +2.6 ps
-core_clk insertion at SS (mean)       251.3 ps
-Spread of the six tree means, SS      8.5 ps
-Hold buffers                          5,880, 2.28% of cell area
-SLVT share                            9.28% of cells
+Setup WNS, func, SS                   +9.7 ps
+Hold WNS, func, FF                    +6.0 ps
+Hold WNS, shift, FF                   +6.0 ps
+core_clk insertion at SS (mean)       252.6 ps
+Spread of the six tree means, SS      6.4 ps
+Hold buffers                          9,137, 3.55% of cell area
+SLVT share                            9.07% of cells
+Port buffers                          1,021
 Utilization, routed                   62.0%
-Detailed route                        81 min, 0 violations
+Detailed route                        80 min, 0 violations
 ====================================  ==============================
 
 Hand-off views

@@ -1,5 +1,5 @@
-Catboat-RTMR scan and reset checks
-==================================
+Catboat-RTMR verification
+=========================
 
 The flow replaces every flip-flop of ``rtmr`` with an ASAP7 scan flip-flop,
 SDFH for the rising-edge registers and SDFL for the falling-edge capture

@@ -1,16 +1,16 @@
 name,figure,value
 rtmr,bench_lane_block_cycles,16
 rtmr,bench_line_block_cycles,28.71
-rtmr,cell_area_um2,18764.2
+rtmr,cell_area_um2,18761.4
 rtmr,core_area_um2,33884.4
 rtmr,die_area_um2,35527.8
 rtmr,excepted_endpoints,3612
 rtmr,exceptions,13
-rtmr,hold_slack_ns,0.001101
+rtmr,hold_slack_ns,0.004096
 rtmr,max_delays_ns,0.941
 rtmr,period_ns,0.941176
-rtmr,power_mw,134.503
-rtmr,setup_slack_ns,0.029529
+rtmr,power_mw,134.886
+rtmr,setup_slack_ns,0.008573
 rtmr,synth_cells,119836
 rtmr,timed_endpoints,79624
-rtmr,wire_length_um,624348
+rtmr,wire_length_um,631006
