@@ -5,8 +5,9 @@ Catboat-RTMR integration notes
 side of the PHY wrapper, its east edge to the transmit side, and its north
 edge to the management controller, the chip clock unit and the scan
 controller. The ports are listed in Catboat-RTMR interface, section Ports,
-and the pin order on each edge in Catboat-RTMR physical design, section
-Pins.
+the pin order on each edge in Catboat-RTMR physical design, section Pin
+order, and the layer and centre of every pin in Catboat-RTMR pin order,
+which is generated from the routed block.
 
 Clocks
 ------
@@ -72,6 +73,21 @@ reset four of its own clock cycles after the port falls. Hold a reset port
 low for at least eight cycles of the slowest clock it serves. Resets of
 separate domains may be applied alone, and what each does is given in
 Catboat-RTMR interface, section Resets as seen at the ports.
+
+=================  =========================================================
+Reset alone        Effect
+=================  =========================================================
+``core_rst_n``     Every ``tx_validN`` and the AXI ready outputs go low, and
+                   the registers return to their reset values. An AXI access
+                   already accepted completes with SLVERR.
+``axi_rst_n``      The slave goes idle with no response pending. The
+                   registers keep their values.
+``rx_rst_nN``      Lane N drops lock and its group hunts again. The other
+                   group carries on.
+=================  =========================================================
+
+No port accepts a transfer while the logic behind it is in reset. An AXI
+access may be offered in the first ``axi_clk`` cycle after a reset ends.
 
 Line side
 ---------

@@ -27,6 +27,11 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `signoff-second`_         signoff  +29.5     0           +1.1                0       21,011      Only port_buffers fails
 `eco-ports`_              eco                                                                    Stopped on DRT-1231
 `checks-bad-inputs`_      check                                                                  Every check failed, as intended
+`rebuild-port-buffers`_   place    +7.0      0                                                   1,021 port buffers, clean build
+`rebuild-port-buffers`_   cts      -10.6     -45.5       +12.0                                   Hold margin 12 ps, 3.46% buffers
+`rebuild-port-buffers`_   grt      -0.7      -0.9        +12.0     0                 21,155
+`rebuild-port-buffers`_   route    +9.7      0           +6.0                0                   Extracted, 80 min
+`signoff-third`_          signoff  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, clean build
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -50,3 +55,5 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _eco-ports: eco-ports.rst
 .. _signoff-second: signoff-second.rst
 .. _checks-bad-inputs: checks-bad-inputs.rst
+.. _rebuild-port-buffers: rebuild-port-buffers.rst
+.. _signoff-third: signoff-third.rst
