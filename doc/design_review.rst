@@ -86,8 +86,8 @@ First review
      - The six trees are balanced to a common insertion within 30 ps. The
        shift constraints cut functional paths between domains, because
        ``scan_en`` selects SI on every flip-flop.
-     - Sign-off timing in shift mode (run signoff-second: hold +1.1 ps at
-       FF), trees 8.5 ps apart at SS (``make clock-report``), and
+     - Sign-off timing in shift mode (run signoff-third: hold +4.1 ps at
+       FF), trees 6.4 ps apart at SS (``make clock-report``), and
        ``make shift-cuts``, which shows that both cuts end only on scan
        flip-flops whose SE comes from ``scan_en``.
    * - DR-9
@@ -160,7 +160,8 @@ Second reading
        reference-pin budget in OpenSTA after the tree, so the offset is now
        folded into the one delay of each port.
      - Sign-off timing in functional mode, output hold at SS, TT and FF
-       (run signoff-second: hold +1.1 ps at FF, +4.4 ps at TT).
+       (run signoff-third: output hold +12.5 ps at FF, hold +6.0 ps at FF
+       and +13.9 ps at TT).
    * - R-4
      - high
      - A reset that asserts asynchronously reaches some D inputs before a

@@ -32,6 +32,7 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `rebuild-port-buffers`_   grt      -0.7      -0.9        +12.0     0                 21,155
 `rebuild-port-buffers`_   route    +9.7      0           +6.0                0                   Extracted, 80 min
 `signoff-third`_          signoff  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, clean build
+`release-1.0`_            release  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, record compared
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -57,3 +58,4 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _checks-bad-inputs: checks-bad-inputs.rst
 .. _rebuild-port-buffers: rebuild-port-buffers.rst
 .. _signoff-third: signoff-third.rst
+.. _release-1.0: release-1.0.rst
