@@ -55,6 +55,7 @@ latency:
 
 -include flow/flow.mk
 -include flow/backend.mk
+-include eco/eco.mk
 
 # Routed block figures that the sign-off command does not measure
 block-figures: $(RTMR_OUT)/final.odb
@@ -94,23 +95,28 @@ pin-order: $(RTMR_OUT)/final.odb
 	PIN_ORDER_ODB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
-# The sign-off command runs in the background with SIGNOFF_JOBS, while the
-# scripts take the remaining cores one after another.
-SIGNOFF_SCRIPTS := clock-report block-figures latency scan-shift reset-xcheck shift-cuts port-report hold-report pin-order unit-cells
-SIGNOFF_JOBS ?= 8
-signoff: finish views
-	@mkdir -p $(RTMR_OUT)/reports
+# Release 1.0 is built and signed off again, then the release 1.1 ECO. Both
+# sign-off runs go in the background with SIGNOFF_JOBS each, while the
+# project's scripts check the ECO block one after another. Only the ECO run
+# records its figures, because both would write the same file.
+SIGNOFF_JOBS ?= 6
+signoff: finish views eco-views
+	@mkdir -p $(RTMR_OUT)/reports $(ECO_OUT)/reports
 	@passed=0; failed=0; failures=""; \
 	echo "signoff: signoff run signoff/rtmr.toml, log in $(RTMR_OUT)/reports/signoff_run.log"; \
-	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) --record > $(RTMR_OUT)/reports/signoff_run.log 2>&1 & run=$$!; \
-	for step in $(SIGNOFF_SCRIPTS); do \
+	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) > $(RTMR_OUT)/reports/signoff_run.log 2>&1 & base=$$!; \
+	echo "signoff: signoff run signoff/rtmr-eco.toml, log in $(ECO_OUT)/reports/signoff_run.log"; \
+	signoff run signoff/rtmr-eco.toml -j $(SIGNOFF_JOBS) --record > $(ECO_OUT)/reports/signoff_run.log 2>&1 & eco=$$!; \
+	for step in $(ECO_SCRIPTS); do \
 	  echo "signoff: step $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
 	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
 	done; \
-	echo "signoff: waiting for signoff run"; \
-	if wait $$run; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff"; fi; \
+	echo "signoff: waiting for the sign-off runs"; \
+	if wait $$base; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr"; fi; \
+	if wait $$eco; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr-eco"; fi; \
 	tail -25 $(RTMR_OUT)/reports/signoff_run.log; \
+	tail -25 $(ECO_OUT)/reports/signoff_run.log; \
 	[ -z "$$failures" ] || echo "signoff: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
@@ -118,7 +124,7 @@ signoff: finish views
 # Everything that CI runs, in two lanes side by side
 # The flow lane places with NUM_CORES threads, so the function lane takes
 # the other cores for the mutants.
-CI_FUNCTION := model-test cases-check lint bench mutants coverage latency
+CI_FUNCTION := model-test cases-check lint bench eco-bench mutants coverage latency
 CI_FLOW := place early floorplan-check
 ci:
 	$(PYTHON) scripts/ci_lanes.py --lane "$(CI_FUNCTION)" --make-args "JOBS=8" --lane "$(CI_FLOW)"

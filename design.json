@@ -112,7 +112,8 @@
       "+test=ppm_slow",
       "+test=txskew",
       "+test=registers",
-      "+test=lineerrors"
+      "+test=lineerrors",
+      "+test=locked"
     ]
   },
   "spec": "doc/spec.rst",

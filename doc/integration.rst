@@ -113,11 +113,14 @@ Management
 
 Every AXI input and output is registered on ``axi_clk`` inside the block.
 The slave takes one access at a time and answers an unmapped address with
-SLVERR.
+SLVERR. From release 1.1 a write of 3 to ``LANE_MAP`` also answers SLVERR
+and changes nothing (release 1.0 answered it with OKAY).
 
 Lane map changes are mode changes: every lane drops lock and both groups
 realign on their next ALIGN blocks. Write ``LANE_MAP`` only during link
-retraining, when the far ends send ALIGN blocks.
+retraining, when the far ends send ALIGN blocks. From release 1.1,
+``EVENTS[13:12]`` record each realignment of group 0 and group 1, so
+firmware that polls ``STATUS`` slowly still sees that a group realigned.
 
 Scan
 ----

@@ -52,7 +52,8 @@ Port                       Dir  Meaning
 ``s_axi_awaddr[11:0]``     in
 ``s_axi_wvalid``           in   Write data
 ``s_axi_wready``           out
-``s_axi_wdata[31:0]``      in
+``s_axi_wdata[31:0]``      in   Bits ``[31:14]`` unread (``[31:12]`` in
+                                release 1.0)
 ``s_axi_wstrb[3:0]``       in   Ignored: every write writes all 32 bits
 ``s_axi_bvalid``           out  Write response
 ``s_axi_bready``           in
@@ -78,7 +79,9 @@ manager takes it. Addresses are byte addresses of 32-bit registers; the two
 low address bits are ignored.
 
 A mapped address answers OKAY (``2'b00``). An unmapped address answers
-SLVERR (``2'b10``); a read then returns 0 and a write changes nothing.
+SLVERR (``2'b10``); a read then returns 0 and a write changes nothing. A
+write of 3 to ``LANE_MAP`` also answers SLVERR, as described under
+Registers.
 
 Registers
 ---------
@@ -87,11 +90,13 @@ Registers
 Offset   Name             Access  Contents
 =======  ===============  ======  =================================================
 0x000    ``ID``           RO      0x52544D52
-0x004    ``LANE_MAP``     RW      ``[1:0]`` groups: 0 is 2+2, 1 is 3+1, 2 is 1+3
+0x004    ``LANE_MAP``     RW      ``[1:0]`` groups: 0 is 2+2, 1 is 3+1, 2 is 1+3,
+                                  3 is refused with SLVERR
 0x008    ``STATUS``       RO      ``[3:0]`` lane N locked, ``[5:4]`` group 0 and
                                   group 1 aligned
 0x00C    ``EVENTS``       RW1C    ``[3:0]`` receive FIFO overflow, ``[7:4]`` deskew
-                                  overflow, ``[11:8]`` lock lost, for lane N
+                                  overflow, ``[11:8]`` lock lost, for lane N,
+                                  ``[13:12]`` group 0 and group 1 realigned
 0x100    ``CORR_SYM0``    RC      Lane 0 corrected symbols
 0x104    ``CORR_BLK0``    RC      Lane 0 corrected blocks
 0x108    ``UNCORR_BLK0``  RC      Lane 0 uncorrectable blocks
@@ -107,14 +112,30 @@ nothing.
 ``LANE_MAP``. Reset value 0. A write of 0, 1 or 2 stores the value and is a
 mode change, even if the value is unchanged: every lane drops lock and
 flushes, both groups hunt, and the transmit side sends idle words until the
-groups realign on their next ALIGN blocks. A write of 3 changes nothing.
+groups realign on their next ALIGN blocks. A write of 3 is refused. It
+answers SLVERR, stores nothing and is no mode change, so no lane drops lock
+and no group realigns. Release 1.0 refused it in the same way but answered
+OKAY.
 
 ``STATUS``. Lane N is locked while its block align has lock. A group is
 aligned from the cycle that it releases its first ALIGN blocks until it
 returns to hunt.
 
-``EVENTS``. Each bit is set by its event and cleared by writing 1 to it. A
-bit whose event occurs in the same cycle as a write of 1 stays set.
+``EVENTS``. Each bit is set by its event and cleared by writing 1 to it.
+Writing 0 leaves a bit as it is. A bit whose event occurs in the same cycle
+as a write of 1 stays set. Core reset clears every bit.
+
+Bit 12+g is set when group g becomes aligned, that is when ``STATUS[4+g]``
+rises. This happens whenever the group aligns again after a return to hunt
+(for example after a mode change, a lane's loss of lock or a receive reset)
+and at the first alignment after core reset. The bit is set at the end of
+the first core cycle in which ``STATUS[4+g]`` reads 1. An ``EVENTS`` read
+that the core domain carries out in that same cycle still returns it clear,
+and a read carried out in any later cycle returns it set. While
+``STATUS[4+g]`` stays at 1 the bit is not set again. You can therefore see
+every realignment even when you poll ``STATUS`` too slowly to catch the
+drop. Release 1.0 had no bits above 11 in ``EVENTS`` (they read 0) and
+ignored write data bits above 11.
 
 Counters (RC: cleared by any write). Each counter is 32 bits and holds at
 0xFFFFFFFF. ``CORR_SYMn`` adds the corrected symbol count of every

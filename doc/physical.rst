@@ -442,6 +442,66 @@ Utilization, routed                   62.0%
 Detailed route                        80 min, 0 violations
 ====================================  ==============================
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 changes two registers after block freeze (Catboat-RTMR
+interface, section Registers). The change is made on the routed database
+of release 1.0, which ``make`` still builds from ``rtl/``, ``tb/``,
+``constraints/`` and ``flow/`` as released. The RTL and bench changes are
+patches in ``eco/`` that ``make eco-src`` applies to a copy under
+``build/eco/src``. Release 1.0 has no spare cells, so the ECO places new
+cells in free sites and may reroute any layer.
+
+=====================  ====================================================
+Target                 Work
+=====================  ====================================================
+``make eco-synth``     Synthesis of the patched copy, release 1.0 settings
+``make eco-route``     Cone copy, sweep, placement, scan stitching and
+                       routing on ``build/rtmr/final.odb``
+``make eco-finish``    Timing ECO, fill and GDS, with the release 1.0 stages
+``make eco-views``     Hand-off views of the ECO block
+``make eco-scripts``   The project's own checks on the ECO block
+=====================  ====================================================
+
+``eco/cone_diff.py`` compares the two synthesized netlists. Registers keep
+their names, but gates do not, and the two ABC runs map even untouched
+logic a little differently, so nets are matched by value. Both netlists are
+simulated on the same random patterns with every register output and input
+port as a free variable. The registers listed in ``eco/registers.txt`` get
+the cones of the new netlist, and any other register whose inputs differ
+stops the script. A net of a new cone is taken from the routed database
+only where an old net has the same value and an exhaustive comparison over
+the inputs of both cones, 22 at most, proves them equal. Everything else in
+the cone is copied.
+
+``eco/eco.tcl`` then edits the database:
+
+* creates the copied gates, and the new flip-flops as SDFH, as the scan
+  stage of release 1.0 does;
+* moves the D pins of the changed flip-flops to their new cones and sweeps
+  the gates left without a load;
+* places each new cell at the middle of the cells it connects to (only the
+  driver of a net with more than 12 pins counts) and legalizes the new
+  cells with every other cell locked, then proves that no cell of the start
+  moved;
+* clocks each new flip-flop from the leaf net of the nearest flip-flop on
+  the same tree, and stitches it into that flip-flop's scan chain right
+  behind it, so that every chain keeps one clock domain;
+* buffers ``s_axi_wdata[13:12]``, which release 1.0 left unread, with a
+  BUFx2 next to the pin;
+* removes the wires of every touched net and of every net on a cell that
+  abuts a new cell, and routes them again globally.
+
+``eco/eco_route.tcl`` routes those nets in detail, after taking the guides
+off every net that keeps its wires. On this database the router stops on a
+pin that it finds no access to under the wires of release 1.0 (DRT-1231),
+on a cell far from the change, so the wires of every net of the cells
+listed in ``eco/reroute_cells.txt`` are removed as well. Where a run stops
+on another such pin, the make recipe adds its cell to the list of that run
+and routes again, up to five times. The timing ECO, fill, GDS and views are
+then the stages of release 1.0, run with ``RTMR_OUT=build/eco/rtmr``.
+
 Hand-off views
 --------------
 

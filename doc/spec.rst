@@ -197,11 +197,11 @@ packs each into 16 words of 64 bits. It has two states.
   mismatches in a row drop lock.
 
 Lock is also dropped on a receive FIFO overflow, on a receive reset, on a
-core reset and on every lane map write. Losing lock flushes the lane: the
-block in progress in block align, every block in the FEC pipeline and the
-correction buffer, and the lane's deskew buffer are discarded in the same
-cycle, and the lane's group returns to hunt. Blocks already handed to the
-transmit gearbox are still sent whole.
+core reset and on every lane map write of 0, 1 or 2. Losing lock flushes
+the lane: the block in progress in block align, every block in the FEC
+pipeline and the correction buffer, and the lane's deskew buffer are
+discarded in the same cycle, and the lane's group returns to hunt. Blocks
+already handed to the transmit gearbox are still sent whole.
 
 An overflow while the lane hunts leaves it in hunt, but the word is still
 lost and the FIFO keeps the words written ahead of it. Block align can
@@ -312,8 +312,8 @@ and 1+3 is {0} and {1,2,3}. A group has two states.
   not agree on ALIGN, the group returns to hunt.
 
 A group also returns to hunt when any of its lanes drops lock, on a deskew
-overflow in any of its lanes, and on every lane map write. While a group
-hunts, its lanes send idle words.
+overflow in any of its lanes, and on every lane map write of 0, 1 or 2.
+While a group hunts, its lanes send idle words.
 
 Transmit gearbox and port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,6 +345,17 @@ the core domain for two core cycles. ``rtmr_regs`` follows the
 ``axi_clk`` phase and applies each access in exactly one core cycle, and
 holds its response until the next ``axi_clk`` edge.
 
+A lane map write of 3 is refused with SLVERR. It stores nothing and is no
+mode change. Release 1.0 refused it in the same way but answered OKAY.
+
+``rtmr_regs`` also holds the events. Each lane sets its receive FIFO
+overflow, deskew overflow and lock lost events, and each group sets its
+realigned event on the rise of its aligned status, which ``rtmr_regs``
+finds by comparing the status with its value one core cycle before. The
+events, their exact cycle and the clearing rule are given in
+Catboat-RTMR interface, section Registers. Release 1.0 had no realigned
+events.
+
 Clocks, resets and modes
 ------------------------
 
@@ -369,8 +380,8 @@ falls, and needs a running clock to do so.
 What a reset of one domain alone does:
 
 * ``core_rst_n``: the whole core domain returns to its reset state. The
-  lane map returns to 2+2, counters and the error log clear, every lane
-  drops lock and every ``tx_validN`` is low. The AXI slave holds
+  lane map returns to 2+2, counters, events and the error log clear, every
+  lane drops lock and every ``tx_validN`` is low. The AXI slave holds
   ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and
   completes an access it had already accepted with SLVERR (read data 0).
 * ``axi_rst_n``: the slave drops the access in progress without a
@@ -381,7 +392,8 @@ What a reset of one domain alone does:
   until both have left it, so that the pointers restart together. The lane
   drops lock and flushes, and the other lanes of its group send idle words
   until the group realigns. The lane's lock lost event is set, and its
-  receive FIFO overflow event is not, however short the reset.
+  receive FIFO overflow event is not, however short the reset. The group's
+  realigned event is set when the group aligns again.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 by
 case analysis, every reset port is held inactive and one 100 MHz test

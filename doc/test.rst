@@ -248,14 +248,16 @@ by case analysis in the shift SDC.
 Function bench cases
 --------------------
 
-The function bench is ``rtmr_tb`` with its traffic and scoreboard package,
-run nine times by the sign-off bench group (``make bench``). A tenth run,
-``locked``, is declared as an extra bench in the sign-off configuration.
-The coverage and mutant groups run it, but the bench and gate-level groups
-do not, because they take their runs from the design's own list. This
-section lists the cases that target single rules of Catboat-RTMR
-specification and Catboat-RTMR interface, and the rules that the bench
-cannot reach.
+The function bench is ``rtmr_tb`` with its traffic and scoreboard package.
+Release 1.0 runs it ten times from ``design.json`` (``make bench``),
+``locked`` included, so the bench and gate-level groups run every case.
+Release 1.1 is checked on the patched copy under ``build/eco/src``
+(``make eco-bench``), whose run list adds ``realign`` and ``events``, twelve
+runs in all. A second bench, ``rtmr_counter_tb``, is declared as an extra
+bench of the release 1.1 configuration. Only the coverage and mutant groups
+run it, and it does not count at a release. This section lists the cases
+that target single rules of Catboat-RTMR specification and Catboat-RTMR
+interface, and the rules that the benches cannot reach.
 
 =====================  ===========  ==========================================
 Case                   Run          What must hold
@@ -290,11 +292,13 @@ ALIGN held in slot 7   lineerrors   The last two resets are of lane 2. Before
 Receive FIFO overflow  lineerrors   The log is drained before the burst. After
 while hunting                       it, every lane 2 entry is taken as a
                                     spliced block, which must be of kind 1
-                                    (uncorrectable), at most four, with
-                                    consecutive block numbers. ``UNCORR_BLK2``
-                                    must equal the scoreboard's count plus the
-                                    spliced blocks, and every other counter the
-                                    scoreboard's count. No counter is cleared.
+                                    (uncorrectable). There must be one to
+                                    four of them, with consecutive block
+                                    numbers. ``UNCORR_BLK2`` must equal the
+                                    scoreboard's count plus the spliced
+                                    blocks, and every other counter the
+                                    scoreboard's count. No counter is
+                                    cleared.
 Clear in the cycle of  locked       A clear of ``CORR_SYM2`` keeps an
 an increment                        increment of 2 exactly where a read at
                                     the same offset misses it. The trials
@@ -373,6 +377,139 @@ expected cycles before it compares the popped lanes.
 
 The run simulates 17 us in about 3 s.
 
+Group realigned events
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the group realigned bits ``EVENTS[13:12]`` and answers a
+write of 3 to ``LANE_MAP`` with SLVERR. The runs ``realign`` and ``events``
+check these rules, and the other runs check the new bits as well.
+
+The bench's register read task compares bits 13:12 of every ``EVENTS`` read
+with the scoreboard and hands bits 11:0 to the older expectations. A group
+hunts at the start of a run and after a lane map write, a loss of lock, a
+receive reset or a core reset. Its bit must read 1 once the group has sent
+on a block that the far end built after the hunt began, and until then it
+may read either way. A write of 1 to the bit in that window leaves it
+unknown until the next hunt. The older runs never write 1 to bits 13:12, so
+they find a bit that fails to set but not one that sets without a
+realignment.
+
+=====================  ===========  ==========================================
+Case                   Run          What must hold
+=====================  ===========  ==========================================
+Realigned bit, exact   realign      With the line clocks locked as in
+cycle                               ``locked``, each trial writes 0 to
+                                    ``LANE_MAP`` at a fixed ``axi_clk`` edge
+                                    after block 7 of lane 0's stream, which
+                                    the previous write started, and offers
+                                    one access some core cycles later (the
+                                    offset). In each pass the bench finds the
+                                    first offset at which ``STATUS[4+g]``
+                                    reads 1, then reads ``EVENTS`` and writes
+                                    0x3000 to it at that offset and one
+                                    ``axi_clk`` cycle either side. The bit
+                                    must read 0 before and 1 after, and a
+                                    write must leave it set exactly where the
+                                    read at its offset misses it.
+Both sides of the      realign      The line is moved by one core cycle
+rise                                against ``axi_clk`` between the two
+                                    passes. At the first offset with
+                                    ``STATUS[4+g]`` at 1 the bit must read 0
+                                    in one pass (that offset is the cycle of
+                                    the rise, and a write there leaves the
+                                    bit set) and 1 in the other (the cycle
+                                    after the rise).
+Clear one bit, write   realign      After a rewrite ``EVENTS`` reads 0x3F00.
+0                                   A write of 0 leaves it, a write of
+                                    0x1000 leaves 0x2F00 and a write of
+                                    0x2F00 leaves 0.
+First access after a   events       A read of ``EVENTS`` offered before the
+core reset                          slave is ready is taken in its first
+                                    ready cycle after a core reset and
+                                    answers OKAY with 0. After the first
+                                    alignment ``EVENTS`` reads 0x3000.
+Regroup in             events       After a write of 1 (3+1) the bench reads
+mid-traffic                         ``STATUS`` and ``EVENTS`` in turn until
+                                    both groups are aligned. A bit must read
+                                    0 if a later ``STATUS`` read still shows
+                                    its group hunting, and 1 if an earlier one
+                                    showed it aligned, and each group needs a
+                                    read of each kind.
+Receive reset of one   events       Lane 1 (group 0 of 3+1) and then lane 3
+lane                                (group 1) are reset for 20 ns, four
+                                    blocks before an ALIGN block, and watched
+                                    in the same way. The other group must read
+                                    aligned with its bit at 0 in every read,
+                                    and ``EVENTS`` must read exactly the
+                                    lane's lock lost bit and its own group's
+                                    bit, right after the realignment and four
+                                    blocks later.
+Write of 3             events,      The write answers SLVERR. In ``events``
+                       lanemap      ``LANE_MAP`` still reads 1, eight
+                                    ``STATUS`` reads give 0x3F, and after 20
+                                    more blocks ``EVENTS`` reads 0 and every
+                                    block has been sent on in order.
+=====================  ===========  ==========================================
+
+With ``core_clk`` at 0.941176 ns the groups align 96 core cycles after the
+offered write in the first pass, where ``EVENTS[13:12]`` already reads 1,
+and 94 cycles after it in the second, where it still reads 0. Each run
+simulates about 6 us in about 1 s.
+
+Counter bench
+~~~~~~~~~~~~~
+
+``rtmr_counter_tb`` (``tb/rtmr_counter_tb.sv``) checks the upper bits of the
+16 event counters, which no line traffic reaches in simulation. A carry into
+bit 28 takes 2^28 events and the hold at 0xFFFFFFFF takes 2^32. The bench
+preloads the counters by deposit, counts real blocks from the line through
+the ports, and reads every counter over AXI. Its one run, ``+test=counters``,
+simulates 5.7 us in about 0.5 s.
+
+The deposit is the only place where a bench reaches inside ``dut``, which is
+why this is an extra bench and not one of the design's runs. The bench
+writes an element of the counter array with a blocking assignment at a
+falling edge of ``core_clk``, when no event is being counted. In the RTL
+the array is ``dut.regs.counter``. The mutant group simulates the design as
+Yosys flattens it, where the array is ``dut.\regs.counter`` and an instance
+of ``signoff_select`` is added. The bench therefore binds one deposit module
+to ``rtmr_regs`` and another to ``signoff_select``, and each build
+elaborates only the one whose target it holds. A deposit that reaches
+nothing fails the first check after it, so it cannot pass unnoticed.
+
+The lanes run in 2+2 with no damage. Once both groups are aligned, every
+counter must read 0. Each lane then counts across 2^28, and after that each
+lane counts across 2^32. In each step the bench deposits the lane's four
+counters just below the threshold and sends two uncorrectable blocks, two
+blocks with a bad CRC and nothing to correct, and two blocks with two byte
+errors in one interleave. It then reads all 16 counters and compares each
+with its deposit plus the scoreboard's count, held at 0xFFFFFFFF.
+
+=================  ======  ============  ============  ============  ============
+Counter            Events  Deposit       Read          Deposit       Read
+                           below 2^28                  below 2^32
+=================  ======  ============  ============  ============  ============
+``CORR_SYMn``      2, 2    0x0FFFFFFE    0x10000002    0xFFFFFFFE    0xFFFFFFFF
+``CORR_BLKn``      1, 1    0x0FFFFFFF    0x10000001    0xFFFFFFFF    0xFFFFFFFF
+``UNCORR_BLKn``    1, 1    0x0FFFFFFF    0x10000001    0xFFFFFFFF    0xFFFFFFFF
+``CRC_ERRn``       1, 1    0x0FFFFFFF    0x10000001    0xFFFFFFFF    0xFFFFFFFF
+=================  ======  ============  ============  ============  ============
+
+After its 2^32 step, each lane's four counters are cleared by a write of
+0xFFFFFFFF and must read 0. At the end lane 3 counts the six blocks again
+and must read 4, 2, 2 and 2.
+
+The lanes take their steps one at a time so that, while one lane counts,
+every other counter holds 0 or 0x1000000x, with bits 27 to 4 clear. A
+counter whose carry or saturation read another counter's bits would then go
+wrong instead of carrying in step with it. Mutant 6 of the release 1.0 draw
+is such a case: the carry into bit 28 of ``UNCORR_BLK0`` reads bits 27 to 4
+of ``UNCORR_BLK1``. The bench fails on it at the first step of lane 0.
+
+With the counter bench, the runs cover every line and branch of the RTL.
+The design's own runs alone miss one branch, the saturating arm of the
+counter update in ``rtmr_regs``.
+
 Spliced blocks
 ~~~~~~~~~~~~~~
 
@@ -386,37 +523,59 @@ them uncorrectable, followed by every later block of the stream in order,
 with at most six blocks lost. 55 cases find a true boundary across an idle
 word and 121 drop lock on the fourth mismatch.
 
-The bench's ``lineerrors`` run did not produce a spliced block. Its burst
-runs the line at 0.6 ns, faster than ``core_clk``, which no link within
-the specified ppm range can do. The FIFO's write side sees the read pointer
-two write cycles late, so words are lost for about two line words after
-the burst ends, and block align has by then locked on the START that was
-ahead of the gap. That lock is dropped by the next overflow, and the next
-START comes after the last lost word. About 120 burst lengths and end
-points were tried in scratch runs, with none spliced. Two lost words within
-one ``core_clk`` cycle can also cancel in the overflow toggle and show no
-event, which again needs a line faster than ``core_clk``. The bench's checks
-of spliced blocks therefore guard the rule but are not exercised by the
-present run.
+In the ``lineerrors`` run the burst is placed so that block align is
+hunting when the last word is lost, while a START sent before the lost
+words is still in the FIFO. Eight blocks before an ALIGN block, once lane
+2's source has sent word 10 of a block, the bench gives ``rx_clk2`` nine
+edges 0.1 ns apart and then returns to 2.1875 ns. No link runs that fast,
+but the rule holds whatever the cause of the lost words. The burst fills the
+FIFO before the read side has seen its first word, so its last words are
+lost. The two line words after it are lost too, because the write side
+compares against a read pointer two write edges old. The first overflow
+drops lock, and block align reaches the START only after the last overflow,
+so it locks on that START and builds a block across the gap.
 
-Rules that the bench does not reach
+In the run, seven burst words are written with the START as the fifth,
+four words are lost, and block align locks 3.8 ns after the last overflow.
+It hands the FEC the block across the gap and three mismatch blocks, and
+drops lock on the fourth mismatch. Two of them reach the registers, and the
+flush at the loss of lock discards the others. The run's log shows the
+checks at work:
+
+.. code-block:: text
+
+   [21974.6 ns] lineerrors: lane 2 line clock burst of 9 edges 0.1 ns apart after word 10 of a block
+   [22369.9 ns] lineerrors: log entry 80060331 taken as a block spliced across lost words
+   [22381.2 ns] lineerrors: log entry 80060332 taken as a block spliced across lost words
+   [22392.5 ns] lineerrors: 2 blocks spliced across the lost words
+   [22528.0 ns] lineerrors: lane 2 counters: 59 symbols, 18 corrected, 4 uncorrectable, 0 CRC errors
+
+Both entries are of kind 1 with consecutive block numbers, and
+``UNCORR_BLK2`` reads 4, the two uncorrectable blocks of the traffic and the
+two spliced blocks. The run simulates 24 us, as before the change.
+
+The release 1.0 document said that this run spliced no block. That was
+true of the run when the text was written, but a later change of the run's
+timing (the slot 7 case) made the 0.6 ns burst splice two blocks, as the
+release 1.0 sign-off log of the run shows, and the document was not
+corrected then. The run fails if no block is spliced, so a change that
+moves the burst off the rule shows at once. Whether a START ends up behind the lost words
+depends on where the burst starts and on the phase of ``rx_clk2`` against
+``core_clk``. In scratch runs, starts after words 9, 10 and 11 each spliced
+blocks at all 22 phases tried in a shortened run and at all four tried in
+the whole run, while starts after words 2 to 7 spliced none at the four
+phases tried. The 0.6 ns burst of release 1.0 splices two blocks in its
+own run, but in scratch runs that varied its start and length it spliced
+blocks in only about half.
+
+Rules that the benches do not reach
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Counter saturation. No register presets a counter (a write clears it), so
-the hold at 0xFFFFFFFF takes 2^32 counted events. The fastest counter,
-``CORR_SYMn``, adds at most 8 per block and a lane delivers a block at most
-every 16 cycles, which is 8.6 x 10^9 core cycles (8.1 s at 1.0625 GHz).
-The bench simulates about 6 to 7 us of traffic per second, so this would
-take about two weeks. The saturating branch of the counter stays uncovered.
-
-Gate-level runs of the locked-clock cases. The ``locked`` run is an extra
-bench, so the gate-level group does not run it on the netlists. It was run
-once outside the group with that group's builds of ``synth.v`` and the final
-netlist, from one random start and from all ones, and gave the offsets
-above on both. It can join the design's own runs, where it would add about
-3 s to the 32 s that the nine runs take together. That list is part of the
-synthesis stage's inputs, so the run joins it with the next change that
-rebuilds the block anyway.
+Long counts in the design's own runs. These carry counters into bits 4 and
+5 only (``registers``). The carry into bit 28 and the hold at 0xFFFFFFFF are
+checked by the counter bench from deposited values, which does not count at
+a release. There, the saturating branch of the counter is uncovered again
+and mutant 6 survives again.
 
 Events other than those raced. The locked-clock run races a clear against
 ``CORR_SYM2`` of lane 2 and against ``LOG_STATUS[8]`` only. The other

@@ -67,7 +67,7 @@ $(STAMPS)/views.sum: $(RTMR_OUT)/final.odb $(RTMR_OUT)/final.gds
 # Rewrite a stamp only when the files or the settings change
 $(BACKEND_STAMPS): $(STAMPS)/%.sum: rtmr-flow-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAGE_INPUTS); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
+	@{ $(stage_sums); echo "settings: $(STAGE_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "backend: $* inputs changed"; fi
 
 # Clock trees, shift-mode hold and timing repair

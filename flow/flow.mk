@@ -25,8 +25,12 @@ place: $(RTMR_OUT)/5_place.odb
 # does not send the flow back to synthesis.
 settings = sed -n '/^\# $(1)$$/,/^$$/p' $(FLOW_DIR)/config.mk
 
-$(STAMPS)/synth.sum: STAGE_INPUTS = design.json $(VERILOG_FILES)
-$(STAMPS)/synth.sum: STAGE_SETTINGS = $(call settings,Design); $(call settings,Synthesis)
+# Synthesis reads the RTL part of design.json only, so that a new bench run
+# rebuilds nothing.
+design_rtl = $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+    print(json.dumps({key: d.get(key) for key in ("top", "files", "inc", "defines")}))'
+$(STAMPS)/synth.sum: STAGE_INPUTS = $(VERILOG_FILES)
+$(STAMPS)/synth.sum: STAGE_SETTINGS = $(design_rtl); $(call settings,Design); $(call settings,Synthesis)
 $(STAMPS)/floorplan.sum: STAGE_INPUTS = $(RTMR_OUT)/synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/libraries.tcl
 $(STAMPS)/floorplan.sum: STAGE_SETTINGS = $(call settings,Floorplan)
 $(STAMPS)/pdn.sum: STAGE_INPUTS = $(RTMR_OUT)/2_floorplan.odb $(FLOW_DIR)/pdn.tcl
@@ -43,10 +47,13 @@ $(STAMPS)/scan.sum: $(RTMR_OUT)/3_pdn.odb
 $(STAMPS)/place.sum: $(RTMR_OUT)/4_scan.odb
 
 # Rewrite a stamp only when the checksums change, so that make restarts at
-# the first stage whose inputs really differ.
+# the first stage whose inputs really differ. Files are named relative to the
+# checkout, so that a checkout at another path rebuilds nothing.
+stage_sums = sha256sum $(STAGE_INPUTS) | sed 's|  $(RTMR_ROOT)/|  |'
+
 $(STAMPS)/%.sum: rtmr-flow-force
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAGE_INPUTS); $(or $(STAGE_SETTINGS),true); } > $@.new
+	@{ $(stage_sums); $(or $(STAGE_SETTINGS),true); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $* inputs changed"; fi
 
 rtmr-flow-force:

@@ -1,5 +1,7 @@
 # Lane maps and groups
 
+from registers import OKAY, SLVERR
+
 LANES = 4
 START_MARGIN = 8
 WORDS_PER_BLOCK = 12
@@ -25,11 +27,11 @@ def group_of(lane_map, lane):
 
 
 def write_lane_map(current, value):
-    # A write of 3 changes nothing and is no mode change
+    # Refuse a write of 3, which stores nothing and is no mode change
     value &= 3
     if value in LANE_MAPS:
-        return value, True
-    return current, False
+        return value, True, OKAY
+    return current, False, SLVERR
 
 
 def first_start_word(counts):

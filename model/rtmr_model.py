@@ -11,6 +11,7 @@ import crc
 import framing
 import gf
 import groups
+import registers
 import rs
 import trit_code
 
@@ -332,8 +333,88 @@ def check_lane_maps(rng):
         lanes = sorted(lane for group in members for lane in group)
         if lanes != list(range(groups.LANES)):
             failures.append("lane map %d covers lanes %r" % (lane_map, lanes))
-    if groups.write_lane_map(1, 3) != (1, False):
-        failures.append("a write of 3 changes the lane map")
+    return failures
+
+
+def check_lane_map_writes(rng):
+    failures = []
+    for current in groups.LANE_MAPS:
+        for value in range(4):
+            expected = (value, True, registers.OKAY) if value < 3 else (current, False, registers.SLVERR)
+            result = groups.write_lane_map(current, value | rng.getrandbits(30) << 2)
+            if result != expected:
+                failures.append("write of %d over lane map %d gives %r" % (value, current, result))
+    return failures
+
+
+def random_events(rng):
+    return rng.getrandbits(registers.EVENT_BITS)
+
+
+def check_events_set_wins(rng):
+    failures = []
+    for bit in range(registers.EVENT_BITS):
+        mask = 1 << bit
+        value = registers.next_events(random_events(rng) | mask, mask, write_data=mask)
+        if not value & mask:
+            failures.append("event on bit %d is lost to a clearing write" % bit)
+        value = registers.next_events(mask, 0, write_data=mask)
+        if value & mask:
+            failures.append("write of 1 leaves bit %d set" % bit)
+    return failures
+
+
+def check_events_write_zero(rng):
+    failures = []
+    for _ in range(100):
+        current = random_events(rng)
+        for data in (0, rng.getrandbits(18) << registers.EVENT_BITS):
+            value = registers.next_events(current, 0, write_data=data)
+            if value != current:
+                failures.append("write of %08x turns %04x into %04x" % (data, current, value))
+    return failures
+
+
+def check_events_reset(rng):
+    failures = []
+    events = registers.EventRegister()
+    events.clock(aligned=3, fifo_overflow=0xF, lock_lost=0x5)
+    value = events.clock(aligned=3, reset=True, deskew_overflow=0xF)
+    if value != 0:
+        failures.append("core reset leaves %04x" % value)
+    value = events.clock(aligned=3)
+    if value != 0x3000:
+        failures.append("first alignment after core reset gives %04x" % value)
+    return failures
+
+
+def check_events_realigned(rng):
+    failures = []
+    for group in range(2):
+        bit = 12 + group
+        mask = 1 << bit
+        events = registers.EventRegister()
+        events.clock(aligned=0)
+
+        # Read in the first aligned cycle, then in the next one
+        before = events.value
+        after = events.clock(aligned=1 << group)
+        if before & mask or not after & mask:
+            failures.append("group %d rise reads %04x then %04x" % (group, before, after))
+
+        # Clear the bit and hold the group aligned
+        events.clock(aligned=1 << group, write_data=mask)
+        for cycle in range(5):
+            value = events.clock(aligned=1 << group)
+            if value & mask:
+                failures.append("group %d steady alignment sets bit %d again in cycle %d" % (group, bit, cycle))
+                break
+
+        # Drop and regain alignment
+        events.clock(aligned=0)
+        value = events.clock(aligned=1 << group)
+        if value != mask:
+            failures.append("group %d realignment gives %04x" % (group, value))
     return failures
 
 
@@ -351,6 +432,11 @@ SELF_CHECKS = [
     ("uncorrectable and CRC error block rules", check_block_rules),
     ("receive FIFO gap while hunting", check_fifo_gap),
     ("lane maps", check_lane_maps),
+    ("LANE_MAP write of 3 answers SLVERR and changes nothing", check_lane_map_writes),
+    ("EVENTS set wins over a clearing write", check_events_set_wins),
+    ("EVENTS write of 0 keeps every bit", check_events_write_zero),
+    ("EVENTS clear on core reset", check_events_reset),
+    ("EVENTS group realigned on a rise of STATUS group aligned", check_events_realigned),
 ]
 
 

@@ -119,8 +119,3 @@ reason = "synthesis moves each decoder's output register back through the symbol
 registers = ["gen_lane[*].lane_pipe.deskew.pending_slot", "gen_lane[*].lane_pipe.deskew.queued_slot", "gen_lane[*].lane_pipe.tx_gearbox.queue_word"]
 reason = "synthesis infers these eight-entry register arrays as memories and packs four entries into each word, so the words carry other names than the entries"
 
-# Locked-clock run of the function bench
-[[extra_bench]]
-top = "rtmr_tb"
-files = ["tb/rtmr_tb_model.sv", "tb/rtmr_tb_traffic.sv", "tb/rtmr_tb.sv"]
-plusargs = ["+test=locked"]

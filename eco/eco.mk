@@ -1,0 +1,151 @@
+# Catboat-RTMR release 1.1 functional ECO
+
+ECO_DIR := build/eco
+export ECO_OUT := $(ECO_DIR)/rtmr
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_SYNTH_WORK := $(abspath $(ECO_DIR)/orfs)
+ECO_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))")
+ECO_LEFS := $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+ECO_LIBERTY := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+    asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz)
+
+.PHONY: eco-src eco-synth eco-route eco-finish eco-views eco-bench eco-mutants eco-coverage
+
+eco-src: $(ECO_SRC)/design.json
+eco-synth: $(ECO_DIR)/synth.v
+eco-route: $(ECO_OUT)/8_route.odb
+eco-finish: $(ECO_OUT)/final.gds
+eco-views: $(ECO_OUT)/views/rtmr.v
+
+# Stage inputs, compared by content
+$(ECO_STAMPS)/src.sum: STAGE_INPUTS = $(ECO_PATCHES) eco/design.json rtl/* tb/*
+$(ECO_STAMPS)/synth.sum: STAGE_INPUTS = $(ECO_RTL)
+$(ECO_STAMPS)/synth.sum: STAGE_SETTINGS = $(call settings,Design); $(call settings,Synthesis)
+$(ECO_STAMPS)/edits.sum: STAGE_INPUTS = $(RTMR_OUT)/synth.v $(ECO_DIR)/synth.v $(RTMR_OUT)/final.odb eco/cone_diff.py \
+    eco/registers.txt
+$(ECO_STAMPS)/route.sum: STAGE_INPUTS = $(ECO_DIR)/edits.txt $(RTMR_OUT)/final.odb eco/eco.tcl eco/eco_route.tcl \
+    eco/reroute_cells.txt $(FLOW_DIR)/libraries.tcl
+$(ECO_STAMPS)/route.sum: STAGE_SETTINGS = echo "settings: $(CTS_MIN_LAYER) $(GRT_ADJUSTMENT) $(DRT_END_ITERATION) $(BACKEND_THREADS)"
+
+$(ECO_STAMPS)/synth.sum: $(ECO_SRC)/design.json
+$(ECO_STAMPS)/edits.sum: $(ECO_DIR)/synth.v $(RTMR_OUT)/synth.v $(RTMR_OUT)/final.odb
+$(ECO_STAMPS)/route.sum: $(ECO_DIR)/edits.txt
+
+$(ECO_STAMPS)/%.sum: rtmr-flow-force
+	@mkdir -p $(@D)
+	@{ $(stage_sums); $(or $(STAGE_SETTINGS),true); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: $* inputs changed"; fi
+
+# Patched copy of the RTL and the testbench
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	cp eco/design.json $@
+	@echo "eco: patched copy in $(ECO_SRC)"
+
+# Synthesis of the patched RTL, with the settings of release 1.0
+$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sum
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "eco: synthesis, log in $(ECO_DIR)/logs/synth.log"
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+	    WORK_HOME=$(ECO_SYNTH_WORK) VERILOG_FILES="$(addprefix $(abspath .)/,$(ECO_RTL))" \
+	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth do-yosys-canonicalize do-yosys \
+	    > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
+	cp $(ECO_SYNTH_WORK)/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+
+# Cells to copy, found by comparing the two netlists
+$(ECO_DIR)/edits.txt: $(ECO_STAMPS)/edits.sum
+	@mkdir -p $(ECO_DIR)/logs
+	$(BACKEND_RUN) eco/present.tcl > $(ECO_DIR)/logs/present.log 2>&1 || (tail -20 $(ECO_DIR)/logs/present.log; exit 1)
+	$(PYTHON) eco/cone_diff.py $(RTMR_OUT)/synth.v $(ECO_DIR)/synth.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+	    --registers eco/registers.txt --present $(ECO_DIR)/present.txt --out $@ | tee $(ECO_DIR)/logs/cone_diff.log
+
+# Edit, place and route on the released database
+$(ECO_OUT)/8_route.odb: $(ECO_STAMPS)/route.sum
+	@mkdir -p $(ECO_OUT)/logs
+	ECO_START=$(RTMR_OUT)/final.odb ECO_EDITS=$(ECO_DIR)/edits.txt $(BACKEND_RUN) eco/eco.tcl \
+	    > $(ECO_OUT)/logs/eco_edit.log 2>&1 || (tail -30 $(ECO_OUT)/logs/eco_edit.log; exit 1)
+	@grep "^eco:" $(ECO_OUT)/logs/eco_edit.log | grep -v "removed \|moved " | tail -20
+	@# A run that stops on a pin without access (DRT-1231) is repeated with
+	@# that pin's cell added to the cells whose nets are rerouted.
+	@rm -f $(ECO_OUT)/reroute_cells.txt; \
+	for attempt in 1 2 3 4 5; do \
+	  echo "eco: detailed route, attempt $$attempt"; \
+	  if $(BACKEND_RUN) eco/eco_route.tcl > $(ECO_OUT)/logs/eco_route.log 2>&1; then exit 0; fi; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_OUT)/logs/eco_route.log); \
+	  [ -n "$$pin" ] || { tail -30 $(ECO_OUT)/logs/eco_route.log; exit 1; }; \
+	  echo "eco: no access point on $$pin, its cell is rerouted"; \
+	  echo "$${pin%/*}" >> $(ECO_OUT)/reroute_cells.txt; \
+	  cp $(ECO_OUT)/logs/eco_route.log $(ECO_OUT)/logs/eco_route_$$attempt.log; \
+	done; exit 1
+	@grep "^eco:" $(ECO_OUT)/logs/eco_route.log
+	cp $(ECO_DIR)/synth.v $(ECO_OUT)/synth.v
+
+# Timing check, fill, GDS and views with the stages of release 1.0
+$(ECO_OUT)/final.gds: $(ECO_OUT)/8_route.odb
+	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) -o $(ECO_OUT)/8_route.odb finish
+
+$(ECO_OUT)/views/rtmr.v: $(ECO_OUT)/final.gds
+	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) -o $(ECO_OUT)/8_route.odb -o $(ECO_OUT)/final.gds views
+
+# Function checks of the patched copy
+eco-bench: eco-src
+	signoff run signoff/rtmr-eco.toml --only lock,design,bench --out build/signoff-eco-bench
+
+eco-mutants: eco-src
+	signoff run signoff/rtmr-eco.toml --only mutants -j $(JOBS) --out build/signoff-eco-mutants
+
+eco-coverage: eco-src
+	signoff run signoff/rtmr-eco.toml --only coverage --out build/signoff-eco-coverage
+
+# The project's own checks on the ECO database
+ECO_SCRIPTS := eco-clock-report eco-block-figures latency eco-scan-shift eco-reset-xcheck eco-shift-cuts eco-port-report \
+    eco-hold-report eco-pin-order eco-unit-cells
+.PHONY: $(ECO_SCRIPTS) eco-scripts
+
+eco-scripts:
+	@failed=""; for step in $(ECO_SCRIPTS); do echo "eco: step $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	[ -z "$$failed" ] || { echo "eco: failed:$$failed"; exit 1; }
+
+eco-clock-report: $(ECO_OUT)/final.odb
+	CLOCK_REPORT_ODB=$(ECO_OUT)/final.odb $(BACKEND_RUN) scripts/clock_report.tcl
+
+eco-block-figures: $(ECO_OUT)/final.odb
+	BLOCK_FIGURES_ODB=$(ECO_OUT)/final.odb openroad -no_init -no_splash -exit scripts/block_figures.tcl
+
+eco-scan-shift: $(ECO_OUT)/final.odb
+	$(PYTHON) scripts/scan_shift.py $(ECO_OUT)/final.odb --work $(ECO_DIR)/scan_shift --jobs $(JOBS)
+
+eco-reset-xcheck: $(ECO_DIR)/synth.v $(ECO_OUT)/final.odb
+	$(PYTHON) scripts/reset_xcheck.py $(ECO_DIR)/synth.v $(ECO_OUT)/final.odb --work $(ECO_DIR)/reset_xcheck
+
+eco-shift-cuts: $(ECO_OUT)/final.odb
+	SHIFT_CUTS_DB=$(ECO_OUT)/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_shift_cuts.tcl
+
+eco-port-report: $(addprefix eco-port-report-,$(PORT_CORNERS))
+eco-port-report-%: $(ECO_OUT)/final.odb
+	@mkdir -p $(ECO_OUT)/reports
+	PORT_REPORT_ODB=$(ECO_OUT)/final.odb PORT_REPORT_CORNER=$* PORT_REPORT_SPEF=$(ECO_DIR)/port_report_$*.spef \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/port_report.tcl \
+	  > $(ECO_OUT)/reports/port_report_$*.txt 2>&1 || { tail -30 $(ECO_OUT)/reports/port_report_$*.txt; exit 1; }
+	@sed -n '/^group/,$$p' $(ECO_OUT)/reports/port_report_$*.txt
+
+eco-hold-report: $(ECO_OUT)/final.odb
+	$(PYTHON) scripts/hold_report.py $(ECO_OUT)/final.odb --out $(ECO_OUT)/reports/hold --jobs 4 --threads 2
+	$(PYTHON) scripts/hold_report.py $(ECO_OUT)/final.odb --out $(ECO_OUT)/reports/hold_views --views-sdc \
+	  --jobs 4 --threads 2
+
+# Pins and their order must be those of release 1.0
+eco-pin-order: $(ECO_OUT)/final.odb
+	PIN_ORDER_ODB=$(ECO_OUT)/final.odb PIN_ORDER_RST=$(ECO_DIR)/pin_order.rst \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
+	diff doc/pin_order.rst $(ECO_DIR)/pin_order.rst
+	@echo "eco: pin order equals doc/pin_order.rst"
+
+eco-unit-cells: $(ECO_DIR)/synth.v
+	$(PYTHON) scripts/unit_cells.py $(ECO_DIR)/synth.v --rst $(ECO_OUT)/reports/unit_cells.rst
