@@ -10,6 +10,24 @@ synth = "build/eco/synth.v"
 odb = "build/eco/rtmr/final.odb"
 gds = "build/eco/rtmr/final.gds"
 
+# Release 1.0 routed database as the start of the ECO
+# The lists below come from the ECO stage's figures (eco_figures.txt): the
+# six flip-flops that the change adds, and the 68 gates of the old read-data
+# and response-error cones that the sweep removes.
+[frozen]
+start = "build/rtmr/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["eco_axi_slave_request_data_12___DFFE_PP", "eco_axi_slave_request_data_13___DFFE_PP", "eco_regs_events_12___SDFF_PP0", "eco_regs_events_13___SDFF_PP0", "eco_regs_group_aligned_last_0___SDFF_PP0", "eco_regs_group_aligned_last_1___SDFF_PP0", "_174774_", "_174710_", "_214227_", "_174773_", "_174709_", "_214225_", "_214226_", "_174741_", "_174772_", "_174677_", "_174708_", "_174725_", "_174756_", "_174661_", "_174692_", "_174717_", "_174724_", "_174748_", "_174755_", "_174653_", "_174660_", "_174684_", "_174691_", "_174713_", "_174716_", "_174720_", "_174744_", "_174747_", "_174751_", "_174754_", "_174649_", "_174652_", "_174656_", "_174659_", "_174680_", "_174683_", "_174687_", "_174690_", "_174711_", "_174712_", "_174714_", "_174715_", "_174718_", "_174719_", "_174742_", "_174743_", "_174745_", "_174746_", "_174749_", "_174750_", "_174752_", "_174753_", "_174647_", "_174648_", "_174650_", "_174651_", "_174654_", "_174655_", "_174657_", "_174658_", "_174678_", "_174679_", "_174681_", "_174682_", "_174685_", "_174686_", "_174688_", "_174689_"]
+reason = "the added flip-flops are new clock tree sinks (EVENTS[13:12], the group aligned registers behind them, and s_axi_wdata[13:12] captured in the AXI slave), and the removed gates are the old cones of response_data[13:12] and response_error, left without a load when those flip-flops took their new cones"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
