@@ -95,28 +95,33 @@ pin-order: $(RTMR_OUT)/final.odb
 	PIN_ORDER_ODB=$(RTMR_OUT)/final.odb openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
-# Release 1.0 is built and signed off again, then the release 1.1 ECO. Both
-# sign-off runs go in the background with SIGNOFF_JOBS each, while the
-# project's scripts check the ECO block one after another. Only the ECO run
-# records its figures, because both would write the same file.
+# Release 1.0 is built and its sign-off run starts in the background as soon
+# as its views are written; the release 1.1 ECO is built meanwhile, and its
+# sign-off run goes in the background too, while the project's scripts
+# check the ECO block one after another. Each sign-off run has SIGNOFF_JOBS.
+# Only the ECO run records its figures, because both would write the same
+# file.
 SIGNOFF_JOBS ?= 6
-signoff: finish views eco-views
+signoff:
+	$(MAKE) --no-print-directory finish views
 	@mkdir -p $(RTMR_OUT)/reports $(ECO_OUT)/reports
 	@passed=0; failed=0; failures=""; \
 	echo "signoff: signoff run signoff/rtmr.toml, log in $(RTMR_OUT)/reports/signoff_run.log"; \
 	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) > $(RTMR_OUT)/reports/signoff_run.log 2>&1 & base=$$!; \
-	echo "signoff: signoff run signoff/rtmr-eco.toml, log in $(ECO_OUT)/reports/signoff_run.log"; \
-	signoff run signoff/rtmr-eco.toml -j $(SIGNOFF_JOBS) --record > $(ECO_OUT)/reports/signoff_run.log 2>&1 & eco=$$!; \
-	for step in $(ECO_SCRIPTS); do \
-	  echo "signoff: step $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
-	  else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
-	done; \
+	if $(MAKE) --no-print-directory eco-views; then \
+	  echo "signoff: signoff run signoff/rtmr-eco.toml, log in $(ECO_OUT)/reports/signoff_run.log"; \
+	  signoff run signoff/rtmr-eco.toml -j $(SIGNOFF_JOBS) --record > $(ECO_OUT)/reports/signoff_run.log 2>&1 & eco=$$!; \
+	  for step in $(ECO_SCRIPTS); do \
+	    echo "signoff: step $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	    else failed=$$((failed+1)); failures="$$failures $$step"; fi; \
+	  done; \
+	else failed=$$((failed+1)); failures="$$failures eco-views"; eco=""; fi; \
 	echo "signoff: waiting for the sign-off runs"; \
 	if wait $$base; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr"; fi; \
-	if wait $$eco; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr-eco"; fi; \
+	if [ -n "$$eco" ] && wait $$eco; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr-eco"; fi; \
 	tail -25 $(RTMR_OUT)/reports/signoff_run.log; \
-	tail -25 $(ECO_OUT)/reports/signoff_run.log; \
+	[ -z "$$eco" ] || tail -25 $(ECO_OUT)/reports/signoff_run.log; \
 	[ -z "$$failures" ] || echo "signoff: failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -493,14 +493,19 @@ the cone is copied.
 * removes the wires of every touched net and of every net on a cell that
   abuts a new cell, and routes them again globally.
 
-``eco/eco_route.tcl`` routes those nets in detail, after taking the guides
-off every net that keeps its wires. On this database the router stops on a
-pin that it finds no access to under the wires of release 1.0 (DRT-1231),
-on a cell far from the change, so the wires of every net of the cells
-listed in ``eco/reroute_cells.txt`` are removed as well. Where a run stops
-on another such pin, the make recipe adds its cell to the list of that run
-and routes again, up to five times. The timing ECO, fill, GDS and views are
-then the stages of release 1.0, run with ``RTMR_OUT=build/eco/rtmr``.
+``eco/eco_route.tcl`` routes those nets in detail. On a database with
+wires the detailed router runs its first three passes, on tiles of seven
+global-route cells offset by 0, -2 and -5 cells, in an incremental mode: it
+keeps every wire, and takes a pin into a tile when a kept wire ends on it
+inside that tile. The pin's access points are found afresh in each run, and
+if all of them lie in the next tile the router stops (DRT-1231). That can
+only happen to a pin that crosses a tile edge, so the script also removes
+the wires of every net with a pin across a tile edge, and of every net of
+the cells listed in ``eco/reroute_cells.txt``. Where a run still stops on
+such a pin, the make recipe adds its cell to the list of that run and
+routes again, up to five times. A run that ends with router violations
+stops. The timing ECO, fill, GDS and views are then the stages of release
+1.0, run with ``RTMR_OUT=build/eco/rtmr``.
 
 Hand-off views
 --------------

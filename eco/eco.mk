@@ -64,6 +64,10 @@ $(ECO_DIR)/edits.txt: $(ECO_STAMPS)/edits.sum
 	$(PYTHON) eco/cone_diff.py $(RTMR_OUT)/synth.v $(ECO_DIR)/synth.v --lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
 	    --registers eco/registers.txt --present $(ECO_DIR)/present.txt --out $@ | tee $(ECO_DIR)/logs/cone_diff.log
 
+# The rules below are those of the top-level make only: the stages of
+# release 1.0 run again with RTMR_OUT set to the ECO's folder, where these
+# targets name the same files.
+ifneq ($(abspath $(RTMR_OUT)),$(abspath $(ECO_OUT)))
 # Edit, place and route on the released database
 $(ECO_OUT)/8_route.odb: $(ECO_STAMPS)/route.sum
 	@mkdir -p $(ECO_OUT)/logs
@@ -87,10 +91,11 @@ $(ECO_OUT)/8_route.odb: $(ECO_STAMPS)/route.sum
 
 # Timing check, fill, GDS and views with the stages of release 1.0
 $(ECO_OUT)/final.gds: $(ECO_OUT)/8_route.odb
-	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) -o $(ECO_OUT)/8_route.odb finish
+	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) BACKEND_SCRATCH=$(ECO_DIR)/backend -o $(ECO_OUT)/8_route.odb finish
 
 $(ECO_OUT)/views/rtmr.v: $(ECO_OUT)/final.gds
-	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) -o $(ECO_OUT)/8_route.odb -o $(ECO_OUT)/final.gds views
+	$(MAKE) --no-print-directory RTMR_OUT=$(ECO_OUT) BACKEND_SCRATCH=$(ECO_DIR)/backend -o $(ECO_OUT)/8_route.odb -o $(ECO_OUT)/final.gds views
+endif
 
 # Function checks of the patched copy
 eco-bench: eco-src

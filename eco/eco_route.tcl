@@ -8,11 +8,67 @@ read_db $out_dir/8_0_eco_grt.odb
 if {![grt::have_routes]} {
     error "eco: $out_dir/8_0_eco_grt.odb has no global routes"
 }
-
-# Reroute every net of the cells whose pins the router could not reach
-# under the wires of release 1.0 (DRT-1231). eco/reroute_cells.txt lists those
-# found so far, and the make recipe adds any that a run stops on.
 set block [ord::get_db_block]
+
+proc remove_wire {net} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        return 0
+    }
+    odb::dbWire_destroy [$net getWire]
+    return 1
+}
+
+# Reroute the nets on pins that cross a router tile edge
+# On a database with wires the detailed router runs its first three passes
+# (tiles of 7 global-route cells, offset by 0, -2 and -5 cells) in its
+# incremental mode: it keeps every wire and takes a pin into a tile when a
+# kept wire ends on it inside the tile. If that pin's access points, found
+# afresh in this run, all lie in the next tile, it stops (DRT-1231). That
+# can only happen to a pin that crosses a tile edge, so every net with such
+# a pin loses its wires and is routed again from its guides.
+set grid [$block getGCellGrid]
+set edges_x {}
+set edges_y {}
+foreach {axis coords} [list x [$grid getGridX] y [$grid getGridY]] {
+    set count [llength $coords]
+    for {set i 1} {$i < $count} {incr i} {
+        foreach offset {0 -2 -5} {
+            if {($i - $offset) % 7 == 0} {
+                lappend edges_$axis [lindex $coords $i]
+                break
+            }
+        }
+    }
+}
+puts "eco: [llength $edges_x] tile edges across x, [llength $edges_y] across y"
+set edges_x [lsort -integer -unique $edges_x]
+set edges_y [lsort -integer -unique $edges_y]
+proc crosses {lo hi edges} {
+    # The first edge above lo, if any, must lie below hi
+    set next [lindex $edges [expr {[lsearch -sorted -integer -bisect $edges $lo] + 1}]]
+    return [expr {$next ne "" && $next < $hi}]
+}
+set edge_pins 0
+set edge_nets 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[crosses [$box xMin] [$box xMax] $edges_x] || [crosses [$box yMin] [$box yMax] $edges_y]} {
+            incr edge_pins
+            incr edge_nets [remove_wire $net]
+        }
+    }
+}
+puts "eco: $edge_pins pins cross a tile edge, wires removed from $edge_nets more nets"
+
+# Reroute every net of the cells listed for rerouting
+# eco/reroute_cells.txt lists cells whose pins the router found no access to
+# (DRT-1231) in an earlier run, and the make recipe adds any that a run
+# stops on.
 set rerouted 0
 foreach list_file [list $::env(RTMR_ROOT)/eco/reroute_cells.txt $out_dir/reroute_cells.txt] {
     if {![file exists $list_file]} {
@@ -29,32 +85,22 @@ foreach list_file [list $::env(RTMR_ROOT)/eco/reroute_cells.txt $out_dir/reroute
             error "eco: no cell $name to reroute"
         }
         foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr rerouted
-            }
+            incr rerouted [remove_wire [$iterm getNet]]
         }
     }
     close $names
 }
 puts "eco: removed the wires of $rerouted more nets on cells listed for rerouting"
 
-# Keep the router to the nets without wires
-# With guides on every net the router checks the access points of every pin
-# against the wires already drawn, and a pin whose points all lie under
-# other nets' wires stops it (DRT-1231), however far it is from the change.
-# Nets that keep their wires therefore lose their guides.
-set kept 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-        $net clearGuides
-        incr kept
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
     }
 }
-puts "eco: $kept routed nets keep their wires without guides"
+puts "eco: $unrouted nets to route in detail"
 
-# Route the touched nets in detail
+# Route the nets without wires in detail
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 0
 puts "eco: detailed route took [expr {[clock seconds] - $start_time}] s"
 set violations 0
@@ -68,6 +114,10 @@ if {[file exists $report_dir/eco_drc.rpt]} {
     close $report
 }
 puts "eco: $violations router violations"
+if {$violations > 0} {
+    write_db $out_dir/8_route_violations.odb
+    error "eco: detailed route left $violations violations, database in $out_dir/8_route_violations.odb"
+}
 
 write_db $out_dir/8_route.odb
 puts "eco: wrote $out_dir/8_route.odb"
