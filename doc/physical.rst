@@ -499,13 +499,19 @@ global-route cells offset by 0, -2 and -5 cells, in an incremental mode: it
 keeps every wire, and takes a pin into a tile when a kept wire ends on it
 inside that tile. The pin's access points are found afresh in each run, and
 if all of them lie in the next tile the router stops (DRT-1231). That can
-only happen to a pin that crosses a tile edge, so the script also removes
-the wires of every net with a pin across a tile edge, and of every net of
-the cells listed in ``eco/reroute_cells.txt``. Where a run still stops on
-such a pin, the make recipe adds its cell to the list of that run and
-routes again, up to five times. A run that ends with router violations
-stops. The timing ECO, fill, GDS and views are then the stages of release
-1.0, run with ``RTMR_OUT=build/eco/rtmr``.
+only happen to a pin that crosses a tile edge. The pin that stopped the
+first runs reached 4 nm across an edge, with its old via at the pin's very
+end, where an access point can be valid in one run and not the next. The
+script therefore also removes the wires of every net with a pin that
+crosses a tile edge by less than ``ECO_EDGE_NM`` (20 nm) on one side, and
+of every net of the cells listed in ``eco/reroute_cells.txt``, and routes
+them from their guides. The rule assumes that a pin reaching further
+across keeps access points on both sides. Where a run still stops on such
+a pin, the make recipe adds its cell to the list of that run and routes
+again; its third attempt removes every wire and routes the whole block
+again from the guides, as the release 1.0 route did. A run that ends with
+router violations stops. The timing ECO, fill, GDS and views are then the
+stages of release 1.0, run with ``RTMR_OUT=build/eco/rtmr``.
 
 Hand-off views
 --------------

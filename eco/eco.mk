@@ -3,6 +3,8 @@
 ECO_DIR := build/eco
 export ECO_OUT := $(ECO_DIR)/rtmr
 ECO_SRC := $(ECO_DIR)/src
+# Pins that cross a router tile edge by less than this (nm) get their nets rerouted
+export ECO_EDGE_NM := 20
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_SYNTH_WORK := $(abspath $(ECO_DIR)/orfs)
@@ -28,7 +30,7 @@ $(ECO_STAMPS)/edits.sum: STAGE_INPUTS = $(RTMR_OUT)/synth.v $(ECO_DIR)/synth.v $
     eco/registers.txt
 $(ECO_STAMPS)/route.sum: STAGE_INPUTS = $(ECO_DIR)/edits.txt $(RTMR_OUT)/final.odb eco/eco.tcl eco/eco_route.tcl \
     eco/reroute_cells.txt $(FLOW_DIR)/libraries.tcl
-$(ECO_STAMPS)/route.sum: STAGE_SETTINGS = echo "settings: $(CTS_MIN_LAYER) $(GRT_ADJUSTMENT) $(DRT_END_ITERATION) $(BACKEND_THREADS)"
+$(ECO_STAMPS)/route.sum: STAGE_SETTINGS = echo "settings: $(CTS_MIN_LAYER) $(GRT_ADJUSTMENT) $(DRT_END_ITERATION) $(BACKEND_THREADS) $(ECO_EDGE_NM)"
 
 $(ECO_STAMPS)/synth.sum: $(ECO_SRC)/design.json
 $(ECO_STAMPS)/edits.sum: $(ECO_DIR)/synth.v $(RTMR_OUT)/synth.v $(RTMR_OUT)/final.odb
@@ -75,16 +77,18 @@ $(ECO_OUT)/8_route.odb: $(ECO_STAMPS)/route.sum
 	    > $(ECO_OUT)/logs/eco_edit.log 2>&1 || (tail -30 $(ECO_OUT)/logs/eco_edit.log; exit 1)
 	@grep "^eco:" $(ECO_OUT)/logs/eco_edit.log | grep -v "removed \|moved " | tail -20
 	@# A run that stops on a pin without access (DRT-1231) is repeated with
-	@# that pin's cell added to the cells whose nets are rerouted.
+	@# that pin's cell added to the cells whose nets are rerouted; the third
+	@# attempt routes every net again.
 	@rm -f $(ECO_OUT)/reroute_cells.txt; \
-	for attempt in 1 2 3 4 5; do \
-	  echo "eco: detailed route, attempt $$attempt"; \
-	  if $(BACKEND_RUN) eco/eco_route.tcl > $(ECO_OUT)/logs/eco_route.log 2>&1; then exit 0; fi; \
+	for attempt in 1 2 3; do \
+	  full=0; [ $$attempt -lt 3 ] || full=1; \
+	  echo "eco: detailed route, attempt $$attempt, full reroute $$full"; \
+	  if ECO_ROUTE_FULL=$$full $(BACKEND_RUN) eco/eco_route.tcl > $(ECO_OUT)/logs/eco_route.log 2>&1; then exit 0; fi; \
+	  cp $(ECO_OUT)/logs/eco_route.log $(ECO_OUT)/logs/eco_route_$$attempt.log; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_OUT)/logs/eco_route.log); \
 	  [ -n "$$pin" ] || { tail -30 $(ECO_OUT)/logs/eco_route.log; exit 1; }; \
 	  echo "eco: no access point on $$pin, its cell is rerouted"; \
 	  echo "$${pin%/*}" >> $(ECO_OUT)/reroute_cells.txt; \
-	  cp $(ECO_OUT)/logs/eco_route.log $(ECO_OUT)/logs/eco_route_$$attempt.log; \
 	done; exit 1
 	@grep "^eco:" $(ECO_OUT)/logs/eco_route.log
 	cp $(ECO_DIR)/synth.v $(ECO_OUT)/synth.v

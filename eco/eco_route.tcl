@@ -18,35 +18,41 @@ proc remove_wire {net} {
     return 1
 }
 
-# Reroute the nets on pins that cross a router tile edge
+# Reroute the nets on pins that barely cross a router tile edge
 # On a database with wires the detailed router runs its first three passes
 # (tiles of 7 global-route cells, offset by 0, -2 and -5 cells) in its
 # incremental mode: it keeps every wire and takes a pin into a tile when a
 # kept wire ends on it inside the tile. If that pin's access points, found
 # afresh in this run, all lie in the next tile, it stops (DRT-1231). That
-# can only happen to a pin that crosses a tile edge, so every net with such
-# a pin loses its wires and is routed again from its guides.
+# can only happen to a pin that crosses a tile edge. The pin it stopped on
+# reached 4 nm across the edge: its old via stood at the pin's very end,
+# where an access point can be valid in one run and not in the next. The
+# rule assumes that a pin reaching further across keeps access points on
+# both sides; where that does not hold, the make recipe's retry finds the
+# pin. Every net with a pin that crosses an edge by less than ECO_EDGE_NM
+# on one side loses its wires and is routed again from its guides.
+set edge_limit [expr {round($::env(ECO_EDGE_NM) * [$block getDbUnitsPerMicron] / 1000.0)}]
 set grid [$block getGCellGrid]
-set edges_x {}
-set edges_y {}
 foreach {axis coords} [list x [$grid getGridX] y [$grid getGridY]] {
-    set count [llength $coords]
-    for {set i 1} {$i < $count} {incr i} {
+    set edges {}
+    for {set i 1} {$i < [llength $coords]} {incr i} {
         foreach offset {0 -2 -5} {
             if {($i - $offset) % 7 == 0} {
-                lappend edges_$axis [lindex $coords $i]
+                lappend edges [lindex $coords $i]
                 break
             }
         }
     }
+    set edges_$axis [lsort -integer -unique $edges]
 }
 puts "eco: [llength $edges_x] tile edges across x, [llength $edges_y] across y"
-set edges_x [lsort -integer -unique $edges_x]
-set edges_y [lsort -integer -unique $edges_y]
-proc crosses {lo hi edges} {
-    # The first edge above lo, if any, must lie below hi
+# The shorter reach of a pin across the first edge inside it, or -1
+proc reach {lo hi edges} {
     set next [lindex $edges [expr {[lsearch -sorted -integer -bisect $edges $lo] + 1}]]
-    return [expr {$next ne "" && $next < $hi}]
+    if {$next eq "" || $next >= $hi} {
+        return -1
+    }
+    return [expr {min($next - $lo, $hi - $next)}]
 }
 set edge_pins 0
 set edge_nets 0
@@ -57,13 +63,15 @@ foreach inst [$block getInsts] {
             continue
         }
         set box [$iterm getBBox]
-        if {[crosses [$box xMin] [$box xMax] $edges_x] || [crosses [$box yMin] [$box yMax] $edges_y]} {
+        set across_x [reach [$box xMin] [$box xMax] $edges_x]
+        set across_y [reach [$box yMin] [$box yMax] $edges_y]
+        if {($across_x >= 0 && $across_x < $edge_limit) || ($across_y >= 0 && $across_y < $edge_limit)} {
             incr edge_pins
             incr edge_nets [remove_wire $net]
         }
     }
 }
-puts "eco: $edge_pins pins cross a tile edge, wires removed from $edge_nets more nets"
+puts "eco: $edge_pins pins cross a tile edge by less than $::env(ECO_EDGE_NM) nm, wires removed from $edge_nets more nets"
 
 # Reroute every net of the cells listed for rerouting
 # eco/reroute_cells.txt lists cells whose pins the router found no access to
@@ -91,6 +99,17 @@ foreach list_file [list $::env(RTMR_ROOT)/eco/reroute_cells.txt $out_dir/reroute
     close $names
 }
 puts "eco: removed the wires of $rerouted more nets on cells listed for rerouting"
+
+# The last resort of the make recipe: route every net again from its guides
+# Without kept wires the router's first passes are not incremental, as in
+# the release 1.0 route.
+if {$::env(ECO_ROUTE_FULL)} {
+    set all 0
+    foreach net [$block getNets] {
+        incr all [remove_wire $net]
+    }
+    puts "eco: full reroute, wires removed from $all more nets"
+}
 
 set unrouted 0
 foreach net [$block getNets] {

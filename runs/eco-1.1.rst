@@ -66,10 +66,35 @@ Attempt 2 counted only the driver of a net with more than 12 pins, and
 also removed the wires of the nets of the 553 cells that abut a new cell.
 Detailed routing stopped on the same pin after 25 minutes. That pin's net
 and every other net of its cell kept their wires, so the failure does not
-come from the change. The released database carries the global-route
-guides of every net, so the router checks the access points of every pin
-against the wires already drawn, and some pins have all their points
-under other nets' wires.
+come from the change.
 
-Attempt 3 takes the guides off every net that keeps its wires (131,463
-nets), so that the router works only on the 1,461 nets without wires.
+Attempt 3 took the guides off every net that kept its wires (131,463
+nets), on the idea that the router checked every pin's access points
+against the wires already drawn. It stopped on the same pin, at about the
+same time. Attempt 4 also cleared the access points that release 1.0 had
+stored in the database, and stopped on the same pin again. Attempt 5
+removed the wires of the five nets of that pin's cell
+(``eco/reroute_cells.txt``); the machine was shut down while it ran, so
+its outcome is not known. Attempts 1 to 5 ran at 8 threads on the
+release 1.0 database of the clean build that release 1.0 names; their
+databases were lost with that machine.
+
+Cause
+-----
+
+The detailed router's source (``FlexDR::main`` and
+``FlexDRWorker::initNet_term_helper``) shows what stops it. On a database
+that has wires, the router's first three passes (tiles of seven
+global-route cells, offset by 0, -2 and -5 cells) run in incremental mode:
+every wire is kept, and a pin joins a tile's work when a kept wire of its
+net ends on it inside the tile. The pin's access points are computed
+afresh in each run, and only those inside the tile are offered. If none
+is, the router stops with DRT-1231. So the failing pin is one that crosses
+a tile edge, whose old wire lands on one side and whose new access points
+all lie on the other. Guides and stored access points do not enter into
+it, which is why attempts 3 and 4 changed nothing.
+
+Attempt 6 (``eco/eco_route.tcl`` as committed) keeps the guides, and
+removes the wires of every net with a pin that crosses a tile edge of the
+first three passes, as well as the nets of the listed cell, before routing.
+Those nets are routed from their guides like the nets of the change.
