@@ -153,7 +153,8 @@ eco-hold-report: $(ECO_OUT)/final.odb
 eco-pin-order: $(ECO_OUT)/final.odb
 	PIN_ORDER_ODB=$(ECO_OUT)/final.odb PIN_ORDER_RST=$(ECO_DIR)/pin_order.rst \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_order.tcl
-	diff doc/pin_order.rst $(ECO_DIR)/pin_order.rst
+	@# The generated page names the database it was read from; the rest must match
+	sed 's|build/eco/rtmr/final.odb|build/rtmr/final.odb|g' $(ECO_DIR)/pin_order.rst | diff doc/pin_order.rst -
 	@echo "eco: pin order equals doc/pin_order.rst"
 
 eco-unit-cells: $(ECO_DIR)/synth.v
