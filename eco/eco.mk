@@ -136,7 +136,10 @@ eco-reset-xcheck: $(ECO_DIR)/synth.v $(ECO_OUT)/final.odb
 eco-shift-cuts: $(ECO_OUT)/final.odb
 	SHIFT_CUTS_DB=$(ECO_OUT)/final.odb openroad -no_init -no_splash -exit -threads 4 scripts/check_shift_cuts.tcl
 
-eco-port-report: $(addprefix eco-port-report-,$(PORT_CORNERS))
+# The corners are named here, because the Makefile sets PORT_CORNERS only
+# after it includes this file.
+ECO_PORT_CORNERS := SS TT FF
+eco-port-report: $(addprefix eco-port-report-,$(ECO_PORT_CORNERS))
 eco-port-report-%: $(ECO_OUT)/final.odb
 	@mkdir -p $(ECO_OUT)/reports
 	PORT_REPORT_ODB=$(ECO_OUT)/final.odb PORT_REPORT_CORNER=$* PORT_REPORT_SPEF=$(ECO_DIR)/port_report_$*.spef \
