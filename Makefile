@@ -96,11 +96,12 @@ pin-order: $(RTMR_OUT)/final.odb
 
 # Whole sign-off from a clean checkout to GDS, then the project's own checks
 # Release 1.0 is built and its sign-off run starts in the background as soon
-# as its views are written; the release 1.1 ECO is built meanwhile, and its
-# sign-off run goes in the background too, while the project's scripts
-# check the ECO block one after another. Each sign-off run has SIGNOFF_JOBS.
-# Only the ECO run records its figures, because both would write the same
-# file.
+# as its views are written; the release 1.1 ECO is built meanwhile. The ECO's
+# sign-off run starts once the first has ended, because two runs and the
+# hold report's sessions together ran out of memory on 47 GB, and the
+# project's scripts check the ECO block beside it. Each sign-off run has
+# SIGNOFF_JOBS. Only the ECO run records its figures, because both would
+# write the same file.
 SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory finish views
@@ -109,6 +110,8 @@ signoff:
 	echo "signoff: signoff run signoff/rtmr.toml, log in $(RTMR_OUT)/reports/signoff_run.log"; \
 	signoff run signoff/rtmr.toml -j $(SIGNOFF_JOBS) > $(RTMR_OUT)/reports/signoff_run.log 2>&1 & base=$$!; \
 	if $(MAKE) --no-print-directory eco-views; then \
+	  echo "signoff: waiting for the release 1.0 sign-off run"; \
+	  if wait $$base; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr"; fi; base=""; \
 	  echo "signoff: signoff run signoff/rtmr-eco.toml, log in $(ECO_OUT)/reports/signoff_run.log"; \
 	  signoff run signoff/rtmr-eco.toml -j $(SIGNOFF_JOBS) --record > $(ECO_OUT)/reports/signoff_run.log 2>&1 & eco=$$!; \
 	  for step in $(ECO_SCRIPTS); do \
@@ -118,7 +121,9 @@ signoff:
 	  done; \
 	else failed=$$((failed+1)); failures="$$failures eco-views"; eco=""; fi; \
 	echo "signoff: waiting for the sign-off runs"; \
-	if wait $$base; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr"; fi; \
+	if [ -n "$$base" ]; then \
+	  if wait $$base; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr"; fi; \
+	fi; \
 	if [ -n "$$eco" ] && wait $$eco; then passed=$$((passed+1)); else failed=$$((failed+1)); failures="$$failures signoff-rtmr-eco"; fi; \
 	tail -25 $(RTMR_OUT)/reports/signoff_run.log; \
 	[ -z "$$eco" ] || tail -25 $(ECO_OUT)/reports/signoff_run.log; \
