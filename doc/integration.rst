@@ -57,7 +57,11 @@ Clock         Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Register skew (ps)
 The six tree means lie within 6.4 ps of each other at SS, 10.6 ps at TT and
 15.3 ps at FF. The ``core_clk`` figures are for its registers. With its
 register files counted, the sinks of ``core_clk`` spread over 35.9 ps at
-SS.
+SS. On the release 1.1 block (``make eco-clock-report``, run
+signoff-1.1) ``core_clk`` has a mean of 253.3 ps at SS, its latest
+register 264.3 ps and a register skew of 26.9 ps, the latest sink of all
+is 270.2 ps (``rx_clk0``), and the tree means lie within 8.5 ps at SS,
+12.0 ps at TT and 15.5 ps at FF.
 
 Note that ``axi_clk`` and each ``rx_clkN`` are delayed at their port by a
 chain of BUFx2 cells, so that all six trees land within 30 ps of each
@@ -176,8 +180,10 @@ the timing of their pins, is therefore an estimate.
 Hand-off views
 --------------
 
-``make views`` writes the views from the routed database into
-``build/rtmr/views``.
+``make views`` writes the views of release 1.0 from its routed database
+into ``build/rtmr/views``. The views of release 1.1 are those of the ECO
+block, which ``make eco-views`` writes into ``build/eco/rtmr/views`` with
+the same stages; the list below holds for both.
 
 ================================  ======================  ====================
 View                              Corner and mode         Leaves out
@@ -207,5 +213,13 @@ the clock port's driving cell into every arc, and your chip timing would
 add its own clock tree's transition a second time. Hold inside the block
 under these constraints is +6.0 ps at FF, +10.5 ps at TT and +6.3 ps at SS in the
 functional mode (run signoff-third), and ``make hold-report`` finds at
-least +6.0 ps at FF and +8.9 ps at TT in both modes under them.
+least +6.0 ps at FF and +8.9 ps at TT in both modes under them. On the
+release 1.1 block the views' sessions give hold of +6.9 ps at FF, +11.6 ps
+at TT and +7.6 ps at SS in the functional mode (run signoff-1.1). Their SS
+session also shows setup at -28.5 ps on one path inside the block, from
+``axi_slave.request_toggle`` to ``regs.log_uncorrectable[11]``, which the
+sign-off constraints, with the clock ports' driving cell, put at +1.5 ps.
+The path is internal, so no view carries it, but the block has that
+little setup margin at SS if its clock ports see a sharper edge than the
+sign-off constraints assume.
 

@@ -513,6 +513,12 @@ again from the guides, as the release 1.0 route did. A run that ends with
 router violations stops. The timing ECO, fill, GDS and views are then the
 stages of release 1.0, run with ``RTMR_OUT=build/eco/rtmr``.
 
+In the clean build of release 1.1 the first attempt routed with no
+violation: 20,744 pins crossed a tile edge by less than 20 nm, their
+18,127 nets and the change's nets, 19,565 in all, were routed in 3,110 s
+at 8 threads, and the sign-off command counts 15,578 nets rerouted, 104
+cells added, 68 removed and none moved or resized (run eco-1.1).
+
 Hand-off views
 --------------
 

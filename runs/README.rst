@@ -33,6 +33,12 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `rebuild-port-buffers`_   route    +9.7      0           +6.0                0                   Extracted, 80 min
 `signoff-third`_          signoff  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, clean build
 `release-1.0`_            release  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, record compared
+`tree-repeat`_            cts                                                            Tree stage twice, bit for bit equal
+`eco-1.1`_                eco                                                            Attempts 1 to 4 stopped on DRT-1231
+`eco-1.1`_                eco                                                            Attempt 5 cut off with its machine
+`eco-1.1`_                eco      +1.5      0           +6.7                0           ECO routed, 104 cells added
+`signoff-1.1`_            signoff  +6.0      0           +4.0                0       21,008      SIGNOFF PASS, release 1.0 rebuilt
+`signoff-1.1`_            signoff  +1.5      0           +4.7                0       21,013      FAIL: equiv, 134 registers
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -59,3 +65,6 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _rebuild-port-buffers: rebuild-port-buffers.rst
 .. _signoff-third: signoff-third.rst
 .. _release-1.0: release-1.0.rst
+.. _tree-repeat: tree-repeat.rst
+.. _eco-1.1: eco-1.1.rst
+.. _signoff-1.1: signoff-1.1.rst

@@ -94,7 +94,133 @@ a tile edge, whose old wire lands on one side and whose new access points
 all lie on the other. Guides and stored access points do not enter into
 it, which is why attempts 3 and 4 changed nothing.
 
-Attempt 6 (``eco/eco_route.tcl`` as committed) keeps the guides, and
-removes the wires of every net with a pin that crosses a tile edge of the
-first three passes, as well as the nets of the listed cell, before routing.
-Those nets are routed from their guides like the nets of the change.
+Attempt 6
+---------
+
+On the globally routed release 1.0 database, 92,337 pins on 56,617 nets
+cross an edge of those three tilings, too many to reroute in an ECO. The
+pin that stopped attempts 1 to 4 reached 4 nm across its edge: its old via
+stood at the very end of the pin, where an access point can be valid in
+one run and not in the next. ``eco/eco_route.tcl`` now removes the wires of
+every net with a pin that crosses an edge by less than ``ECO_EDGE_NM``
+(20 nm) on one side, keeps all guides, and routes those nets from their
+guides with the nets of the change. The rule assumes that a pin reaching
+further across keeps access points on both sides; the make recipe would
+add a cell that still stopped the router to its list and try again, and
+route the whole block again on its third attempt.
+
+This attempt ran in a fresh clone (``build/`` empty) on a new machine of
+the same kind, as part of the clean build of release 1.1: ``make finish
+views`` on commit ``fa2cdcb``, then ``make eco-route`` on commit
+``0ca04d5`` (the commits between change only ``eco/``, the sign-off
+configuration of the ECO, the Makefile's ``signoff`` target and
+documents, none an input of a release 1.0 stage). The ECO's start is
+therefore the release 1.0 database as ``make`` rebuilt it on that machine.
+It differs from the database of the build that release 1.0 names by the
+spread between hosts (`tree-repeat`_): 9,138 hold buffers against 9,137,
+and +6.0 ps of sign-off setup at SS against +8.6 ps. From
+``build/eco/logs/cone_diff.log``, ``build/eco/rtmr/logs/eco_edit.log`` and
+``eco_route.log``::
+
+    cone_diff: 9 listed registers, 3 with changed inputs, 6 added
+    cone_diff: 96 cells to copy, 0 nets not reused because their cones have over 22 inputs
+    eco: created 102 cells, 6 of them flip-flops
+    eco: port buffer eco_input_s_axi_wdata_12_ at 2.21 um from s_axi_wdata[12]
+    eco: port buffer eco_input_s_axi_wdata_13_ at 2.20 um from s_axi_wdata[13]
+    eco: 553 cells abut the new cells
+    eco: 1435 nets touched, 1329 wires removed
+    eco: wrote build/eco/rtmr/8_0_eco_grt.odb in 81 s
+    eco: detailed route, attempt 1, full reroute 0
+    eco: 173 tile edges across x, 115 across y
+    eco: 20744 pins cross a tile edge by less than 20 nm, wires removed from 18127 more nets
+    eco: removed the wires of 3 more nets on cells listed for rerouting
+    eco: 19565 nets to route in detail
+    eco: detailed route took 3110 s
+    eco: 0 router violations
+
+The first attempt routed clean, so the retry and the full reroute did not
+run. The release 1.0 timing ECO stage then found nothing to repair on the
+extracted ECO block (``build/eco/rtmr/logs/eco_func.log``,
+``eco_shift.log``); release 1.0's own figures from the same stage on this
+machine are beside them::
+
+    release 1.0: eco: func routed slow setup WNS 6.8 ps TNS 0.0 ps, hold WNS 25.5 ps TNS 0.0 ps
+    release 1.0: eco: func routed fast setup WNS 192.9 ps TNS 0.0 ps, hold WNS 6.0 ps TNS 0.0 ps
+    release 1.0: eco: shift routed fast setup WNS 3548.6 ps TNS 0.0 ps, hold WNS 6.9 ps TNS 0.0 ps
+    ECO:         eco: func routed slow setup WNS 1.5 ps TNS 0.0 ps, hold WNS 26.0 ps TNS 0.0 ps
+    ECO:         eco: func routed fast setup WNS 193.4 ps TNS 0.0 ps, hold WNS 6.7 ps TNS 0.0 ps
+    ECO:         eco: shift routed fast setup WNS 3542.8 ps TNS 0.0 ps, hold WNS 7.5 ps TNS 0.0 ps
+    ECO:         eco: func nothing to repair
+    ECO:         eco: shift nothing to repair
+
+The worst setup path of the ECO block runs from
+``axi_slave.request_toggle`` (axi_clk) through the register write decode
+to ``regs.log_uncorrectable[11]`` (core_clk), +1.5 ps at SS. The new cones
+load the decode nets of the write request, which this path crosses; in
+release 1.0 the worst path was ``tx_data[102]`` of lane 1 (+7.3 ps on the
+ECO block).
+
+ECO figures
+-----------
+
+.. image:: ../doc/img/layout-eco.png
+   :alt: The routed ECO block, written by the release 1.0 fill stage (build/eco/rtmr/reports/final_layout.png)
+
+
+==================================  =====================================
+Figure                              Value
+==================================  =====================================
+Cells added                         104 (96 copied gates, 6 flip-flops, 2
+                                    port buffers)
+Cells removed                       68
+Cells resized                       0
+Cells moved                         0
+Nets rerouted                       15,578 (sign-off ``frozen``); 19,565
+                                    nets had their wires removed
+Time, ``make eco-route``            53 min 56 s at 8 threads (detailed
+                                    route 3,110 s), from the release 1.0
+                                    database to the routed ECO database
+Time, release 1.0 database to GDS   about 65 min of stage time: the
+                                    route above, then about 11 min for
+                                    the timing ECO, fill and GDS
+                                    (09:01 to 09:12 in ``make signoff``)
+==================================  =====================================
+
+The sign-off configuration's own goals are cells_moved 0 and cells_added
+at most 150. The aim of under one hour from the release 1.0 database to
+the GDS was missed by about five minutes: the routing of the 18,127 nets
+on pins near tile edges took most of it, and the release 1.0 sign-off run
+used six of the fifteen cores beside it. A sign-off run of the frozen and
+slack groups on the ECO block (``--only frozen,slack``) passed both::
+
+    PASS  frozen       7 of 7 items passed, 424 s
+            note: clock_tree: frozen.except allows 6 changes
+            note: placement: frozen.except allows 68 changes
+    PASS  slack        36 of 36 items passed, 1424 s
+
+Sign-off slack by mode and corner, worst of all path groups, from the
+sign-off command's figures: release 1.0 from the whole sign-off run of its
+rebuild in the same clean build (`signoff-1.1`_), which is the database the
+ECO started from, and the ECO block from the ``--only frozen,slack`` run
+above (the whole run of `signoff-1.1`_ gave the same figures)::
+
+    ==========  =====  ======  ====================  ==================
+    Check       Mode   Corner  Release 1.0, rebuilt  Release 1.1 (ECO)
+    ==========  =====  ======  ====================  ==================
+    Setup       func   SS      +6.0 ps               +1.5 ps
+    Setup       func   TT      +125.3 ps             +126.0 ps
+    Setup       func   FF      +191.6 ps             +192.0 ps
+    Setup       shift  SS      +3,453.1 ps           +3,445.6 ps
+    Setup       shift  TT      +3,517.3 ps           +3,511.3 ps
+    Setup       shift  FF      +3,556.1 ps           +3,550.9 ps
+    Hold        func   SS      +25.5 ps              +26.0 ps
+    Hold        func   TT      +15.8 ps              +15.4 ps
+    Hold        func   FF      +6.9 ps               +7.4 ps
+    Hold        shift  SS      +25.5 ps              +26.0 ps
+    Hold        shift  TT      +13.6 ps              +14.6 ps
+    Hold        shift  FF      +4.0 ps               +4.7 ps
+    ==========  =====  ======  ====================  ==================
+
+.. _signoff-1.1: signoff-1.1.rst
+.. _tree-repeat: tree-repeat.rst
+

@@ -36,3 +36,30 @@ load that other jobs put on the machine, not with the result.
 
 The README gives the figures of the build that release 1.0 names and the
 spread seen between the two clean builds.
+
+A third machine
+---------------
+
+The clean build of release 1.1 (`signoff-1.1`_) rebuilt release 1.0 from
+an empty ``build/`` on another machine of the same kind (an Intel Xeon at
+2.00 GHz, family 6 model 85 stepping 4, with AVX-512 and FMA, Debian
+13.6). Its placement gave the same figures as the release build, but its
+``6_1_tree.odb`` differs (SHA-256 ``d80a6dbe...``), and from the tree on
+it gave the figures of the clean run of ``07af79b``, not those of the
+release build::
+
+    cts: before repair fast setup WNS 177.9 ps TNS 0.0 ps, hold WNS -84.8 ps TNS -36193.0 ps
+    cts: hold buffers 8907, 649.3 um2, 3.46% of standard-cell area
+    eco: func routed slow setup WNS 6.8 ps TNS 0.0 ps, hold WNS 25.5 ps TNS 0.0 ps
+    finish: hold buffers 9138, 666.2 um2, 3.55% of standard-cell area
+    views: FF setup WNS 193.8 ps, hold WNS 6.9 ps
+    views: SS setup WNS 11.2 ps, hold WNS 6.5 ps
+    views: TT setup WNS 138.8 ps, hold WNS 10.3 ps
+
+So two later machines agree with each other and differ from the machine
+of the release build, which fits a host dependence of the tree stage; the
+machines' software versions beyond those of the tools were not recorded,
+so which difference matters is not known.
+
+.. _signoff-1.1: signoff-1.1.rst
+

@@ -11,56 +11,150 @@ error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 
 ![Routed block: four lane bands, lane 0 in the south, and the register file columns](doc/img/layout.png)
 
-The block is **signed off**. A clean-checkout `make signoff` (a fresh
-clone with an empty `build/`, commit `e953aea`) built it to GDS and the
-hand-off views and ended in `SIGNOFF PASS rtmr: 28 passed`, with
-`signoff/pending` empty and every one of the project's own checks passing
-([signoff-third](runs/signoff-third.rst)).
+**Release 1.0** (commit `3396f35`) is the block as signed off and handed
+over. **Release 1.1** changes two registers, made as an ECO on the routed
+database of release 1.0 (section Release 1.1 below). It is built, but it
+is **not signed off yet**. Its clean build and whole sign-off run
+([signoff-1.1](runs/signoff-1.1.rst)) passed every group but one and
+ended in `SIGNOFF FAIL rtmr-eco (not signed off): 28 passed; failed:
+equiv`: 134 registers of the ECO block differ from the resynthesized
+patched netlist, four flip-flops that synthesis leaves unnamed and the
+registers they feed (see Open items). That row stands in `signoff/pending`,
+so no release 1.1 is declared and `--release` was not run.
 
-**Release 1.0** is commit `3396f35`. On its clean build,
+**Release 1.0** is commit `3396f35`. A clean-checkout `make signoff` (a
+fresh clone with an empty `build/`, commit `e953aea`) built it to GDS and
+the hand-off views and ended in `SIGNOFF PASS rtmr: 28 passed`, with
+`signoff/pending` empty and every one of the project's own checks passing
+([signoff-third](runs/signoff-third.rst)). On that build,
 `signoff run signoff/rtmr.toml --release`, which allows nothing open and
-compares the figures with `runs/signoff.csv`, ended in
+compares the figures with the record, ended in
 `SIGNOFF PASS rtmr: 29 passed` ([release-1.0](runs/release-1.0.rst)).
-The commits after it change only documents and run records.
+`make` still rebuilds release 1.0 from `rtl/`, `tb/`, `constraints/` and
+`flow/`, which the ECO leaves as released.
 
 **RTL freeze** is declared on the RTL of commit `abd178e`, unchanged since.
-A later RTL change needs a reason from a report, a review finding or a
-failing test, given in its commit message.
+Release 1.1's register change lives in `eco/rtl.patch`, applied to a copy
+under `build/eco/src`.
+
+## Release 1.1
+
+Release 1.1 changes two registers (Catboat-RTMR interface, section
+Registers):
+
+- `EVENTS[13:12]`, group realigned: bit 12+g is set in the core cycle in
+  which group g becomes aligned (`STATUS[4+g]` rises) after a mode change,
+  a lane's loss of lock or a receive reset. Write 1 to clear; an event in
+  the cycle of the clearing write leaves the bit set. Release 1.0 read 0
+  there.
+- A write of 3 to `LANE_MAP` answers SLVERR and still changes nothing.
+  Release 1.0 answered OKAY.
+
+The change was made after block freeze as an ECO on the routed database of
+release 1.0, which has no spare cells, so it is an all-layer ECO
+([eco-1.1](runs/eco-1.1.rst)). `eco/rtl.patch` and `eco/tb.patch` are
+applied to a copy of `rtl/` and `tb/` under `build/eco/src`, which is
+synthesized with the settings of release 1.0. `eco/cone_diff.py` finds the
+fan-in cones of the three changed registers and the six new ones by
+comparing the two netlists, `eco/eco.tcl` copies them into the routed
+database with every existing cell locked, sweeps the gates left without a
+load, stitches the new flip-flops into the scan chains of their
+neighbours, and `eco/eco_route.tcl` routes incrementally. The release 1.0
+stages then run the timing ECO, fill, GDS and views on the ECO block.
+`signoff/rtmr-eco.toml` is its sign-off configuration: it includes the
+locked limits unchanged, freezes ports, pins, pin order, outline, clock
+tree and placement against the release 1.0 database, and lists the six
+added flip-flops and the 68 removed gates under `except`.
+
+| ECO figure | Value |
+|---|---|
+| Cells added | 104 (96 copied gates, 6 flip-flops, 2 port buffers); goal at most 150 |
+| Cells removed | 68 |
+| Cells resized | 0 |
+| Cells moved | 0 (goal 0) |
+| Nets rerouted | 15,578 |
+| ECO stage time, 8 threads | about 65 minutes from the release 1.0 database to the GDS (53 min 56 s to route); the aim of one hour was missed |
+| New flip-flops in scan chains | `s_axi_wdata[13:12]`'s request registers behind `axi_slave.s_axi_rdata[25]` in the `axi_clk` chain 11 (73 to 75 flip-flops); `EVENTS[13:12]` behind a lane 3 correction register and the two group aligned registers behind two lane 2 encoder registers, in the `core_clk` chains 4 and 5 (1,301 to 1,303 and 1,302 to 1,304); `make eco-scan-shift` shifts every bit of all 16 chains |
 
 ## Targets and results
 
-The figures come from one clean build: a fresh clone with an empty
-`build/`, built to GDS and the views on commit `f77a1a9`, then moved to
-commit `e953aea` (which changes no flow input) for `make signoff`. The flow
-stages are recorded in [rebuild-port-buffers](runs/rebuild-port-buffers.rst)
-and the sign-off in [signoff-third](runs/signoff-third.rst).
+Release 1.0's figures come from the build that release 1.0 names: a fresh
+clone with an empty `build/`, built to GDS and the views on commit
+`f77a1a9`, then moved to commit `e953aea` (which changes no flow input)
+for `make signoff` ([rebuild-port-buffers](runs/rebuild-port-buffers.rst),
+[signoff-third](runs/signoff-third.rst)). The ECO block's come from the
+clean build of [signoff-1.1](runs/signoff-1.1.rst), which built release 1.0
+again and then the ECO; its sign-off run failed equiv (Open items), and
+every other figure below passed there.
 
-| Target | Limit | Result | Source |
+| Target | Limit | Release 1.0 | Release 1.1 (ECO block, not signed off) | Source |
+|---|---|---|---|---|
+| Setup, func and shift, SS, TT and FF, extracted | met | func +8.6 ps at SS (clean builds since: +6.0 ps, see below) | func +1.5 ps at SS | sign-off slack |
+| Hold, func and shift, SS, TT and FF, extracted | met | func +6.0 ps at FF, +13.9 ps at TT; shift +4.1 ps at FF | func +7.4 ps at FF, +15.4 ps at TT; shift +4.7 ps at FF | sign-off slack |
+| Hold inside the block under the views' constraints | no miss at any corner | at least +6.0 ps at FF, +8.9 ps at TT, both modes | at least +6.9 ps at FF, +9.0 ps at TT, both modes | `make hold-report`, `make eco-hold-report` |
+| Insertion delay, every clock | 350 ps or less | 252.6 ps core_clk mean, 271.3 ps latest sink (rx_clk0), at SS | 253.3 ps core_clk mean, 270.2 ps latest sink (rx_clk0), at SS | `make clock-report`, `make eco-clock-report` |
+| Skew within a domain | 80 ps or less | core_clk registers 26.6 ps, all sinks 35.9 ps at SS; rx_clk2 36.4 ps | core_clk registers 26.9 ps, all sinks 36.2 ps at SS; rx_clk2 34.8 ps | same |
+| Trees balanced to a common insertion | within 30 ps | 6.4 ps at SS, 10.6 ps at TT, 15.3 ps at FF | 8.5 ps at SS, 12.0 ps at TT, 15.5 ps at FF | same |
+| Hold-buffer area | 8% of standard-cell area or less | 3.55% (9,137 buffers, 666.1 um2) | 3.55% (9,138 buffers, 666.2 um2) | `make block-figures`, `make eco-block-figures` |
+| SLVT share | 28% of cells or less | 9.07% | 9.07% | same |
+| Starting utilization | 54% | 53.91% (62.0% routed) | 53.91% (62.02% routed) | same |
+| Die outline | 35,528 um2 or less | 35,528 um2 (230.85 x 153.90 um, 1.5 : 1) | unchanged (frozen) | sign-off goals, frozen |
+| Port buffers | one at every port that switches | 1,021 buffers, each within 3.9 um of its pin after placement | 1,023: two more for `s_axi_wdata[13:12]`, 2.2 um from their pins | sign-off electrical |
+| Static IR drop | 2% per rail | VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run) | 1.90% worst rail, at 134.9 mW (TT, workload run) | sign-off ir, power |
+| Correction latency | 24 cycles or less | 20 cycles | 20 cycles | `make latency` |
+| Lane throughput, full rate | 16 cycles a block or less | 16 | 16 | sign-off goals, bench run `fullrate` |
+| Bench runs | all pass | 9 of 9, also on the synthesized and final netlists (18 of 18) | 12 of 12 on the patched copy, also on its synthesized and final netlists (24 of 24) | sign-off bench, gatesim |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | 29 of 30 (97%) with the counter bench, 28 of 30 (93%) by the design's own runs; control 20 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off coverage |
+| Cells | about 50,000 (size check: 150,000) | 119,844 synthesized, 131,830 routed without fill | 120,528 synthesized from the patched RTL, 131,867 routed without fill | sign-off size, `make unit-cells` |
+| Routing layers | signals M1 to M7, power M8 and M9 | as required | as required | sign-off routing |
+| Global route overflow, router violations | none | 0 and 0, detailed route in 80 minutes | 0 router violations, ECO detailed route in 52 minutes | [eco-1.1](runs/eco-1.1.rst) |
+| DRC of the GDS | no class beyond a stock block's | passes on 77 of 384 windows | passes on 77 of 384 windows | sign-off drc |
+| LVS of the GDS | clean | passes (metal traced to pins; the kit has no LVS deck) | passes (metal traced to pins) | sign-off lvs |
+| Scan shift, 16 chains | every bit | 19,326 flip-flops, every bit right | 19,332 flip-flops, every bit right | `make scan-shift`, `make eco-scan-shift` |
+| Control outputs after reset, four-state | none unknown | 0 of 504 samples, on synth.v and final.odb | 0 of 504 samples, on the ECO's synth.v and final.odb | `make reset-xcheck`, `make eco-reset-xcheck` |
+
+Slack by mode and corner on the two blocks, worst of all path groups from
+the sign-off command's figures (release 1.0 from this session's clean
+rebuild of it, which is the one that sits under the ECO):
+
+| Check | Mode | Corner | Release 1.0, rebuilt | Release 1.1 (ECO) |
+|---|---|---|---:|---:|
+| Setup | func | SS | +6.0 ps | +1.5 ps |
+| Setup | func | TT | +125.3 ps | +126.0 ps |
+| Setup | func | FF | +191.6 ps | +192.0 ps |
+| Setup | shift | SS | +3,453.1 ps | +3,445.6 ps |
+| Setup | shift | TT | +3,517.3 ps | +3,511.3 ps |
+| Setup | shift | FF | +3,556.1 ps | +3,550.9 ps |
+| Hold | func | SS | +25.5 ps | +26.0 ps |
+| Hold | func | TT | +15.8 ps | +15.4 ps |
+| Hold | func | FF | +6.9 ps | +7.4 ps |
+| Hold | shift | SS | +25.5 ps | +26.0 ps |
+| Hold | shift | TT | +13.6 ps | +14.6 ps |
+| Hold | shift | FF | +4.0 ps | +4.7 ps |
+
+### Spread between clean builds of release 1.0
+
+Three clean builds of release 1.0 are known: the one that release 1.0
+names, a clean-checkout `make signoff` of commit `07af79b` on another
+machine, and the rebuild of release 1.0 inside this release's clean build.
+Placement repeated exactly in all three. The tree stage repeats bit for
+bit on one machine at the pinned thread count ([tree-repeat](runs/tree-repeat.rst)),
+so the spread comes from the host; the two later builds, on two further
+machines, agree with each other in every figure below.
+
+| Figure | Build that release 1.0 names | Clean run of `07af79b` | Rebuild in [signoff-1.1](runs/signoff-1.1.rst) |
 |---|---|---|---|
-| Setup, func and shift, SS, TT and FF, extracted | met | func +8.6 ps at SS | sign-off slack |
-| Hold, func and shift, SS, TT and FF, extracted | met | func +6.0 ps at FF, +13.9 ps at TT; shift +4.1 ps at FF | sign-off slack |
-| Hold inside the block under the views' constraints | no miss at any corner | at least +6.0 ps at FF, +8.9 ps at TT, both modes | `make hold-report` ([hold-margin](runs/hold-margin.rst)) |
-| Insertion delay, every clock | 350 ps or less | 252.6 ps core_clk mean, 271.3 ps latest sink (rx_clk0), at SS | `make clock-report` |
-| Skew within a domain | 80 ps or less | core_clk registers 26.6 ps, all sinks 35.9 ps at SS; rx_clk2 36.4 ps | same |
-| Trees balanced to a common insertion | within 30 ps | 6.4 ps at SS, 10.6 ps at TT, 15.3 ps at FF | same |
-| Hold-buffer area | 8% of standard-cell area or less | 3.55% (9,137 buffers, 666.1 um2) | `make block-figures`, `make hold-report` |
-| SLVT share | 28% of cells or less | 9.07% | `make block-figures` |
-| Starting utilization | 54% | 53.91% (62.0% routed) | same |
-| Die outline | 35,528 um2 or less | 35,528 um2 (230.85 x 153.90 um, 1.5 : 1) | sign-off goals |
-| Port buffers | one at every port that switches | 1,021 buffers, each within 3.9 um of its pin after placement | sign-off electrical, `make floorplan-check` |
-| Static IR drop | 2% per rail | VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run) | sign-off ir, power |
-| Correction latency | 24 cycles or less | 20 cycles | `make latency` |
-| Lane throughput, full rate | 16 cycles a block or less | 16 | sign-off goals, bench run `fullrate` |
-| Bench runs | all pass | 9 of 9, also on the synthesized and final netlists (18 of 18) | sign-off bench, gatesim |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | sign-off coverage |
-| Cells | about 50,000 (size check: 150,000) | 119,844 synthesized, 131,830 routed without fill | sign-off size, `make unit-cells` |
-| Routing layers | signals M1 to M7, power M8 and M9 | as required | sign-off routing |
-| Global route overflow, router violations | none | 0 and 0, detailed route in 80 minutes | [rebuild-port-buffers](runs/rebuild-port-buffers.rst) |
-| DRC of the GDS | no class beyond a stock block's | passes on 77 of 384 windows | sign-off drc |
-| LVS of the GDS | clean | passes (metal traced to pins; the kit has no LVS deck) | sign-off lvs |
-| Scan shift, 16 chains | every bit | 19,326 flip-flops, every bit right | `make scan-shift` |
-| Control outputs after reset, four-state | none unknown | 0 of 504 samples, on synth.v and final.odb | `make reset-xcheck` |
+| Hold TNS at FF before tree repair | -36,196.0 ps | -36,193.0 ps | -36,193.0 ps |
+| Hold buffers | 9,137 | 9,138 | 9,138 |
+| Setup at SS, ECO stage extraction | +9.7 ps | +6.8 ps | +6.8 ps |
+| Sign-off setup, func SS | +8.6 ps | +6.0 ps | +6.0 ps |
+| Sign-off hold, shift FF | +4.1 ps | +4.0 ps | +4.0 ps |
+| Views' hold FF / TT / SS | +6.0 / +10.5 / +6.3 ps | +6.9 / +10.3 / +6.5 ps | +6.9 / +10.3 / +6.5 ps |
+
+A clean build reproduces +6.0 ps of sign-off setup at SS; +8.6 ps is the
+figure of the build that release 1.0 names, and the spread seen between
+clean builds is 2.6 ps.
 
 The cell count is 2.4 times the estimate of 50,000, below the size check of
 150,000. `make unit-cells` splits it by unit, counting each unnamed gate
@@ -121,14 +215,25 @@ which is the project's sign-off and is required. Only `SIGNOFF PASS` from
 | `make hold-report` | Hold buffers, and hold slack by path class at FF and TT in both modes, under the sign-off and the views' constraints |
 | `make pin-order` | Regenerates the PHY-side pin tables (`doc/pin_order.rst`) from the routed block |
 | `make unit-cells` | Cells and area per unit of the synthesized netlist |
-| `make signoff` | Rebuild to GDS, run the whole sign-off and, beside it, the project's own checks |
+| `make eco-src`, `make eco-synth` | Patched copy of the RTL and bench under `build/eco/src`, and its synthesis |
+| `make eco-route` | Cone copy, sweep, placement, scan stitching and routing on the release 1.0 database |
+| `make eco-finish`, `make eco-views` | Timing ECO, fill, GDS and hand-off views of the ECO block, with the release 1.0 stages |
+| `make eco-bench`, `make eco-mutants`, `make eco-coverage` | The function checks of the release 1.1 configuration on the patched copy |
+| `make eco-scripts` | The project's own checks on the ECO block (`eco-clock-report`, `eco-block-figures`, `eco-scan-shift`, `eco-reset-xcheck`, `eco-shift-cuts`, `eco-port-report`, `eco-hold-report`, `eco-pin-order`, `eco-unit-cells`, and `latency`) |
+| `make signoff` | Rebuilds release 1.0 to GDS and views, starts its sign-off run, builds the ECO block and its views, runs the ECO's sign-off and, beside it, the project's checks on the ECO block |
 
-`make ci` runs the function checks and the flow through placement in two
-lanes side by side. Run one after another they took 40 minutes (2,378 s,
-the CI run of commit `3ddc0ca`). `make signoff` from a clean checkout takes
-about three and a half hours on 15 cores: two hours and 40 minutes to GDS
-and the views (80 minutes of it in detailed routing), and 55 minutes for the
-sign-off command with the project's checks beside it.
+`make ci` runs the function checks, the release 1.1 bench included, and
+the flow through placement in two lanes side by side. Run one after
+another they took 40 minutes (2,378 s, the CI run of commit `3ddc0ca`);
+the last CI run in two lanes took 1,902 s.
+
+`make signoff` from a clean checkout of release 1.0 (`07af79b`) took
+4 hours 07 minutes on 15 cores, not the three and a half hours this
+README gave before. In this release's clean build, release 1.0 took
+2 hours 17 minutes to GDS and the views (70 minutes of it in detailed
+routing), the ECO about 65 minutes to its GDS, and the rest of `make
+signoff` 70 minutes, in which the ECO's sign-off run was killed for memory;
+run again alone at 14 jobs it took 58 minutes ([signoff-1.1](runs/signoff-1.1.rst)).
 
 ## Documents
 
@@ -144,27 +249,69 @@ sign-off command with the project's checks beside it.
 
 ## Open items
 
-`signoff/pending` is empty. These items are not failures of a check, but
-are open:
+`signoff/pending` holds one row:
 
-- Two mutants survive. One changes only the carry into bit 28 of a lane 0
-  error counter, which needs 2^28 counted blocks without a clear (4.3 x 10^9
-  core cycles). The other changes a drop condition that group control
-  never produces, because the two terms are never high together. Counter
-  saturation at all ones, the one branch never covered, needs 2^32 events.
-- The locked-clock bench run, which covers a clear in the cycle of an
-  increment, `LOG_STATUS[8]` set and cleared in one cycle and the log order
-  within four cycles, runs in coverage and mutants but not in the bench
-  and gate-level groups (Catboat-RTMR verification, section Rules that the
-  bench does not reach).
-- The ECO stage's repair branch has still not run on a real miss, because
-  the routed block needed none.
-- Setup at SS has +8.6 ps of margin, down from 29.5 ps, because the
-  extra hold buffers sit on paths that also bound setup.
-- DRC ran on 77 of 384 of the die's windows, as the sign-off command
+- **equiv of the ECO block fails** (`rtmr-eco:equiv:registers`). 134 of
+  19,344 registers' next states differ from the resynthesized patched
+  netlist: `_217705_`, `_217707_`, `_217709_` and `_217711_`, four of the
+  16 flip-flops that synthesis leaves unnamed, and registers they feed
+  (every bit of lane 1's `tx_port.tx_data` and `regs.response_data[17:0]`).
+  The two syntheses number their unnamed flip-flops differently (in the
+  resynthesis those four names are gates), the ECO database keeps release
+  1.0's names, and the check did not pair these four, so what they feed
+  differs too. `eco/cone_diff.py`, which compares the two netlists by
+  value, found no change outside the listed registers, the `rtl` check of
+  the ECO netlist against the patched RTL passed, and gate-level
+  simulation of the ECO netlist passed all 12 runs; none of that is the
+  equivalence proof that sign-off asks for. The cause is not proved, and
+  one attempt has been made. The next step is to give those flip-flops
+  in the ECO database the names that the resynthesis gives them, matched
+  by value as `eco/cone_diff.py` already does for nets, and run equiv
+  again. Release 1.1 stays undeclared until it passes.
+
+These items are not failures of a check, but are open:
+
+- Setup at SS has +1.5 ps of margin on the ECO block (release 1.0: +8.6 ps
+  on its named build, +6.0 ps on later clean builds). The new cones load
+  the write-request decode of the register block, and the path from
+  `axi_slave.request_toggle` (axi_clk) to `regs.log_uncorrectable[11]`
+  (core_clk) lost about 50 ps. Under the views' constraints, whose clock
+  ports have no driving cell, the same path misses setup by 28.5 ps at SS
+  (`views: SS setup WNS -28.5 ps`; release 1.0 +11.2 ps); that path is
+  internal to the block, so the Liberty views do not carry it. A buffer
+  between the decode and the new cones would recover it, at the cost of
+  another ECO round.
+- The ECO stage took about 65 minutes from the release 1.0 database to
+  the GDS at 8 threads, against an aim of under one hour. Most of it is
+  the detailed routing of 18,127 nets whose pins barely cross a router
+  tile edge, rerouted so that the router does not stop on them
+  ([eco-1.1](runs/eco-1.1.rst)).
+- One mutant of release 1.1 survives: it changes a drop condition in the
+  deskew buffer whose two terms are never high together. The bench binds
+  an assertion that they never are, which held over every bench run, and
+  the mutant is listed as equivalent (Catboat-RTMR verification). The
+  carry into bit 28 of a counter and saturation at all ones are checked
+  by the counter bench from deposited values; that bench runs in the
+  coverage and mutant groups only and does not count at a release, where
+  the design's own runs catch 28 of 30 (93%), against the bar of 85%.
+- The counter bench reaches the counters through the module name that
+  the sign-off command gives its selected copy of the design
+  (`signoff_select`) as well as through `rtmr_regs`; a change of that name
+  in the command would leave the deposit without a target, and the bench
+  then fails rather than pass silently.
+- The reset value of `group_aligned_last` cannot be seen at any port: a
+  fault there changes no output, so no test targets it.
+- The reference model's self-check of a receive FIFO gap while hunting
+  fails at seeds other than the default one. `make model-test` runs the
+  default seed only.
+- The ECO stage's repair branch (release 1.0's timing ECO) has still not
+  run on a real miss, because neither block needed it.
+- DRC ran on 77 of 384 of the die's windows on each block, as the sign-off command
   samples them. The other windows were not checked.
 - The register files' figures (power, IR drop and their pin timing) rest on
   a typical-only model without power, and are estimates.
 - Some receive trees are a few ps under the 250 ps lower end of the plan's
-  range at SS (rx_clk1 246.3 ps mean). The cap of 350 ps is met.
-- CI now runs in two lanes. Its time is measured only by the next CI run.
+  range at SS (rx_clk2 244.8 ps mean on the ECO block). The cap of 350 ps
+  is met.
+- CI's time with the release 1.1 bench added is measured only by the next
+  CI run.
