@@ -115,8 +115,8 @@ every other figure below passed there.
 | Control outputs after reset, four-state | none unknown | 0 of 504 samples, on synth.v and final.odb | 0 of 504 samples, on the ECO's synth.v and final.odb | `make reset-xcheck`, `make eco-reset-xcheck` |
 
 Slack by mode and corner on the two blocks, worst of all path groups from
-the sign-off command's figures (release 1.0 from this session's clean
-rebuild of it, which is the one that sits under the ECO):
+the sign-off command's figures (release 1.0 from its rebuild in
+[signoff-1.1](runs/signoff-1.1.rst), which is the one that sits under the ECO):
 
 | Check | Mode | Corner | Release 1.0, rebuilt | Release 1.1 (ECO) |
 |---|---|---|---:|---:|
@@ -137,7 +137,8 @@ rebuild of it, which is the one that sits under the ECO):
 
 Three clean builds of release 1.0 are known: the one that release 1.0
 names, a clean-checkout `make signoff` of commit `07af79b` on another
-machine, and the rebuild of release 1.0 inside this release's clean build.
+machine, and the rebuild of release 1.0 in the clean build of
+[signoff-1.1](runs/signoff-1.1.rst).
 Placement repeated exactly in all three. The tree stage repeats bit for
 bit on one machine at the pinned thread count ([tree-repeat](runs/tree-repeat.rst)),
 so the spread comes from the host; the two later builds, on two further
@@ -229,7 +230,7 @@ the last CI run in two lanes took 1,902 s.
 
 `make signoff` from a clean checkout of release 1.0 (`07af79b`) took
 4 hours 07 minutes on 15 cores, not the three and a half hours this
-README gave before. In this release's clean build, release 1.0 took
+README gave before. In the clean build of signoff-1.1, release 1.0 took
 2 hours 17 minutes to GDS and the views (70 minutes of it in detailed
 routing), the ECO about 65 minutes to its GDS, and the rest of `make
 signoff` 70 minutes, in which the ECO's sign-off run was killed for memory;
