@@ -66,6 +66,15 @@ locked limits unchanged, freezes ports, pins, pin order, outline, clock
 tree and placement against the release 1.0 database, and lists the six
 added flip-flops and the 68 removed gates under `except`.
 
+The bench changes travel in `eco/tb.patch` (Catboat-RTMR verification):
+runs `realign` and `events` for the new register rules, a counter bench
+that preloads the counters by deposit to count across the carry into bit
+28 and into saturation, an assertion that the two terms of the deskew
+buffer's drop condition are never high together, and a burst that
+triggers the spliced-block checks. The locked-clock run is one of the
+design's runs in both configurations, and synthesis depends on the RTL
+file list only.
+
 | ECO figure | Value |
 |---|---|
 | Cells added | 104 (96 copied gates, 6 flip-flops, 2 port buffers); goal at most 150 |
