@@ -50,7 +50,7 @@ $(ECO_SRC)/design.json: $(ECO_STAMPS)/src.sum
 	@echo "eco: patched copy in $(ECO_SRC)"
 
 # Synthesis of the patched RTL, with the settings of release 1.0
-$(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sum
+$(ECO_DIR)/synth_yosys.v: $(ECO_STAMPS)/synth.sum
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco: synthesis, log in $(ECO_DIR)/logs/synth.log"
 	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
@@ -58,6 +58,14 @@ $(ECO_DIR)/synth.v: $(ECO_STAMPS)/synth.sum
 	    DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth do-yosys-canonicalize do-yosys \
 	    > $(ECO_DIR)/logs/synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/synth.log; exit 1)
 	cp $(ECO_SYNTH_WORK)/results/asap7/$(DESIGN_NICKNAME)/base/1_2_yosys.v $@
+
+# The same netlist, with its unnamed register copies under release 1.0's
+# names, which the ECO database keeps (instance names only)
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth_yosys.v $(RTMR_OUT)/synth.v eco/name_clones.py
+	$(PYTHON) eco/name_clones.py $(RTMR_OUT)/synth.v $(ECO_DIR)/synth_yosys.v $@.new > $(ECO_DIR)/logs/name_clones.log \
+	    || { cat $(ECO_DIR)/logs/name_clones.log; exit 1; }
+	@tail -1 $(ECO_DIR)/logs/name_clones.log
+	mv $@.new $@
 
 # Cells to copy, found by comparing the two netlists
 $(ECO_DIR)/edits.txt: $(ECO_STAMPS)/edits.sum
