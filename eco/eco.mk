@@ -121,7 +121,7 @@ eco-coverage: eco-src
 
 # The project's own checks on the ECO database
 ECO_SCRIPTS := eco-clock-report eco-block-figures latency eco-scan-shift eco-reset-xcheck eco-shift-cuts eco-port-report \
-    eco-hold-report eco-pin-order eco-unit-cells
+    eco-hold-report eco-pin-order eco-unit-cells eco-equiv
 .PHONY: $(ECO_SCRIPTS) eco-scripts
 
 eco-scripts:
@@ -170,3 +170,12 @@ eco-pin-order: $(ECO_OUT)/final.odb
 
 eco-unit-cells: $(ECO_DIR)/synth.v
 	$(PYTHON) scripts/unit_cells.py $(ECO_DIR)/synth.v --rst $(ECO_OUT)/reports/unit_cells.rst
+
+# Stand-in for the registers that signoff's equiv leaves undecided (see
+# signoff/pending): next-state equivalence of the resynthesized netlist and
+# the ECO database's netlist, proved by ABC at 2,000,000 conflicts
+eco-equiv: $(ECO_DIR)/synth.v $(ECO_OUT)/views/rtmr.v
+	@mkdir -p $(ECO_DIR)/equiv
+	$(PYTHON) eco/equiv_check.py $(ECO_DIR)/synth.v $(ECO_OUT)/views/rtmr.v --lef $(ECO_LEFS) \
+	  --liberty $(ECO_LIBERTY) --hold scan_en=0 --skip 'scan_out*' --work $(ECO_DIR)/equiv \
+	  2>&1 | tee $(ECO_DIR)/equiv/equiv_check.log; exit $${PIPESTATUS[0]}

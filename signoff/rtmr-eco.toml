@@ -1,5 +1,9 @@
 include = "signoff/rtmr.limits.toml"
 name = "rtmr-eco"
+# equiv proves the resynthesized netlist, whose XOR networks synthesis
+# restructured, against the ECO database: its ABC run needs about
+# 15 minutes, past the default time-out
+patience = 3
 design = "build/eco/src/design.json"
 # axi_clk is core_clk divided by two outside the block, edge-aligned, and
 # every path between them is timed in the functional SDC.
