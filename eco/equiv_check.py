@@ -21,7 +21,6 @@
 #   equiv_check.py REFERENCE IMPLEMENTATION --lef ... --liberty ... --work DIR
 
 import argparse
-import ast
 import fnmatch
 import os
 import re
@@ -29,7 +28,7 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cone_diff import Netlist, lef_directions, safe  # noqa: E402
+from cone_diff import Netlist, lef_directions, liberty_functions, safe  # noqa: E402
 
 FLOP = re.compile(r"^(DFFHQN|DFFLQN|SDFH|SDFL)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -115,46 +114,43 @@ class Graph:
                 handle.write(encode(lhs - rhs0) + encode(rhs0 - rhs1))
 
 
-def read_liberty_expressions(paths):
-    import gzip
-    expressions = {}
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        cell = pin = None
-        with opener(path, "rt") as lib:
-            for line in lib:
-                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
-                if match:
-                    cell = re.sub(r"_ASAP7_75t_(R|L|SL)$", "", match.group(1))
-                    continue
-                match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-                if match:
-                    pin = match.group(1)
-                    continue
-                match = re.match(r'\s*function\s*:\s*"(.*)"', line)
-                if match and cell and pin:
-                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-                    expressions.setdefault(cell, {})[pin] = ast.parse(text, mode="eval").body
-    return expressions
+class Literal:
+    """A graph literal that Liberty functions, compiled as Python, can combine"""
+
+    __slots__ = ("graph", "value")
+
+    def __init__(self, graph, value):
+        self.graph = graph
+        self.value = value
+
+    def _other(self, other):
+        return other.value if isinstance(other, Literal) else (1 if other else 0)
+
+    def __and__(self, other):
+        return Literal(self.graph, self.graph.conj(self.value, self._other(other)))
+
+    def __or__(self, other):
+        return Literal(self.graph, self.graph.disj(self.value, self._other(other)))
+
+    def __xor__(self, other):
+        return Literal(self.graph, self.graph.xor(self.value, self._other(other)))
+
+    def __invert__(self):
+        return Literal(self.graph, self.value ^ 1)
+
+    __rand__ = __and__
+    __ror__ = __or__
+    __rxor__ = __xor__
 
 
-def evaluate(graph, tree, scope):
-    if isinstance(tree, ast.Name):
-        return scope[tree.id]
-    if isinstance(tree, ast.Constant):
-        return 1 if tree.value else 0
-    if isinstance(tree, ast.UnaryOp) and isinstance(tree.op, ast.Invert):
-        return evaluate(graph, tree.operand, scope) ^ 1
-    if isinstance(tree, ast.BinOp):
-        a = evaluate(graph, tree.left, scope)
-        b = evaluate(graph, tree.right, scope)
-        if isinstance(tree.op, ast.BitAnd):
-            return graph.conj(a, b)
-        if isinstance(tree.op, ast.BitOr):
-            return graph.disj(a, b)
-        if isinstance(tree.op, ast.BitXor):
-            return graph.xor(a, b)
-    raise SystemExit("equiv_check: cannot read the function %s" % ast.dump(tree))
+def evaluate(graph, function, scope):
+    """Value of a cell pin's function (from cone_diff.liberty_functions) as a literal"""
+    result = eval(function, {"__builtins__": {}}, {p: Literal(graph, v) for p, v in scope.items()})
+    if isinstance(result, Literal):
+        return result.value
+    if result in (0, 1, True, False):
+        return 1 if result else 0
+    raise SystemExit("equiv_check: cannot read the function %s" % function.co_filename)
 
 
 class Side:
@@ -169,7 +165,7 @@ class Side:
         self.literals = {}
 
     def master(self, name):
-        return re.sub(r"_ASAP7_75t_(R|L|SL)$", "", self.netlist.cells[name][0])
+        return re.sub(r"_(R|L|SL)$", "", self.netlist.cells[name][0])
 
     def net(self, bit):
         netlist = self.netlist
@@ -212,11 +208,11 @@ class Side:
             if pending:
                 stack.extend(pending)
                 continue
-            tree = self.expressions.get(master, {}).get(pin)
-            if tree is None:
+            function = self.expressions.get(master, {}).get(pin)
+            if function is None:
                 raise SystemExit("equiv_check: no function for %s/%s" % (master, pin))
             scope = {p: literals[b] for p, _, b in inputs}
-            literals[current] = evaluate(self.graph, tree, scope)
+            literals[current] = evaluate(self.graph, function, scope)
             stack.pop()
         return literals[bit]
 
@@ -259,7 +255,7 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     directions = lef_directions(args.lef)
-    expressions = read_liberty_expressions(args.liberty)
+    expressions = liberty_functions(args.liberty)
     hold = {}
     for item in args.hold:
         port, value = item.split("=")
