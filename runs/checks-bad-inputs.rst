@@ -23,7 +23,18 @@ Check                          Bad input                                 Result
                                fed from its own output                   exit 1
 ``check_shift_cuts.tcl``       A database with an inverter on one first  two FAIL lines naming both pins; an SDC copy
                                stage's SE and another SE left open       whose cut matches nothing fails as empty
+``eco/equiv_check.py``         A copy of the resynthesized patched       ``trit_encode.trits[12]`` of lane 3 disproved, 1 of
+                               netlist with one XOR2 (``_119827_``)      21,025 points; exit 1
+                               made an XNOR2, against the netlist
+``eco/equiv_check.py``         A copy with the flip-flop of lane 0's     2 unpaired registers, 2 points in one netlist
+                               ``crc_check.crc[5]`` renamed              only, 19 points disproved (the CRC bits it
+                                                                         feeds); exit 1
 =============================  ========================================  ================================================
+
+The equivalence check's two bad inputs were made from the resynthesized
+patched netlist (``build/eco/synth.v``, commit ``f71ab98``), compared with
+itself as the reference; the ECO database's netlist was not yet built
+again on this machine.
 
 The floorplan and scan check was shown failing in `floorplan-check-r0`_.
 

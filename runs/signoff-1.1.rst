@@ -95,6 +95,48 @@ passed, and gate-level simulation passed. The failure stands in
 signed off and ``--release`` was not run. The record that this run wrote
 to ``runs/signoff.csv`` is that of a failing run.
 
+Second and third equiv attempts
+-------------------------------
+
+Attempt 2 (commit ``f367a14``). ``eco/name_clones.py`` now gives the
+resynthesis's unnamed flip-flops the names that release 1.0 gave the same
+registers, pairing each unnamed copy with the one of release 1.0 that
+copies the same named register (shares its D net), before the ECO and
+the check read that netlist. The edit list that ``eco/cone_diff.py``
+derived from the renamed netlist was identical to the old one, so the ECO
+route was not run again. ``signoff run signoff/rtmr-eco.toml --only equiv
+--out build/signoff-eco-equiv`` on the same ECO database took 767 s. The
+134 registers that differed are gone; 323 of 19,332 registers are left
+undecided, and equiv stays open::
+
+    fail registers: 323 of 19332 registers undecided ...
+
+The undecided registers are all in XOR networks: ``crc_check.crc``,
+``fec_solver`` (``correction``, ``result_locator``, ``gamma``,
+``result_length``), ``fec_correct`` (``search_root_flags``,
+``evaluator``) and ``rs_encode.remainder``, in all four lanes. The check
+hands the cones that its own matching did not settle to ``yosys-abc``
+(``abc.aig`` in its work folder: 39,804 AND nodes, 19,332 outputs) with
+the command in its ``abc.log.cmd``::
+
+    &r abc.aig; &st; &fraig -x -C 50000; &sat -a -z -C 50000; ...
+
+and stops that process after about 600 s. That command, replayed alone
+on the same ``abc.aig``, took 15 min 16 s and left 20 outputs undecided
+(the rest has 4,481 AND nodes; no counterexample). ``&sat -a -z -C
+2000000`` on that rest proved all 20 unsatisfiable, that is equal, in
+60 s (about 114,000 conflicts each), and ``iprove`` agreed in 166 s. The
+resynthesis differs in structure from release 1.0 in 12,309 of 19,366
+register cones, because ABC runs once over the whole flat module; the
+patched RTL cannot be synthesized so that only the changed cones differ.
+
+Attempt 3 (commit ``4222d1f``) gives the check more time, ``patience =
+3`` in the ECO configuration. The conflict limit of 50,000 is written in
+the check's command and does not change with patience, so on the replay
+above about 20 registers are expected to stay undecided however long it
+runs. The run of attempt 3 is the equiv group of the release run in
+`release-1.1`_.
+
 The project's scripts on the ECO block
 --------------------------------------
 
@@ -161,4 +203,5 @@ signoff/rtmr-eco.toml --only frozen,slack --out build/signoff-eco-pre``
 passed both groups (`eco-1.1`_).
 
 .. _eco-1.1: eco-1.1.rst
+.. _release-1.1: release-1.1.rst
 .. _tree-repeat: tree-repeat.rst

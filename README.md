@@ -229,7 +229,7 @@ which is the project's sign-off and is required. Only `SIGNOFF PASS` from
 | `make eco-route` | Cone copy, sweep, placement, scan stitching and routing on the release 1.0 database |
 | `make eco-finish`, `make eco-views` | Timing ECO, fill, GDS and hand-off views of the ECO block, with the release 1.0 stages |
 | `make eco-bench`, `make eco-mutants`, `make eco-coverage` | The function checks of the release 1.1 configuration on the patched copy |
-| `make eco-scripts` | The project's own checks on the ECO block (`eco-clock-report`, `eco-block-figures`, `eco-scan-shift`, `eco-reset-xcheck`, `eco-shift-cuts`, `eco-port-report`, `eco-hold-report`, `eco-pin-order`, `eco-unit-cells`, and `latency`) |
+| `make eco-scripts` | The project's own checks on the ECO block (`eco-clock-report`, `eco-block-figures`, `eco-scan-shift`, `eco-reset-xcheck`, `eco-shift-cuts`, `eco-port-report`, `eco-hold-report`, `eco-pin-order`, `eco-unit-cells`, `latency`, and `eco-equiv`, the stand-in equivalence proof of the ECO netlist) |
 | `make signoff` | Rebuilds release 1.0 to GDS and views, starts its sign-off run, builds the ECO block and its views, runs the ECO's sign-off and, beside it, the project's checks on the ECO block |
 
 `make ci` runs the function checks, the release 1.1 bench included, and
