@@ -173,7 +173,7 @@ eco-unit-cells: $(ECO_DIR)/synth.v
 
 # Stand-in for the registers that signoff's equiv leaves undecided (see
 # signoff/pending): next-state equivalence of the resynthesized netlist and
-# the ECO database's netlist, proved by ABC at 2,000,000 conflicts
+# the ECO database's netlist, proved by ABC at up to 2,000,000 conflicts an output
 eco-equiv: $(ECO_DIR)/synth.v $(ECO_OUT)/views/rtmr.v
 	@mkdir -p $(ECO_DIR)/equiv
 	$(PYTHON) eco/equiv_check.py $(ECO_DIR)/synth.v $(ECO_OUT)/views/rtmr.v --lef $(ECO_LEFS) \

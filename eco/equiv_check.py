@@ -8,14 +8,16 @@
 # (paired by name), the SRAM outputs and the clock gates' outputs. Each
 # compare point of the reference (a register's next state, an SRAM input, a
 # clock gate's enable, an output port) is XORed with the implementation's,
-# and ABC must prove every XOR constant 0. A point that ABC disproves or
+# and ABC must prove every XOR constant 0: SAT sweeps at 100 and 10,000
+# conflicts a node merge what is easy to prove, then each output left is
+# solved at up to 2,000,000 conflicts. A point that ABC disproves or
 # leaves undecided, a register or point that only one netlist has, or an ABC
 # run that ends without its result file fails the check.
 #
 # Registers: DFFHQN/DFFLQN store D; SDFH/SDFL store SI when SE is 1, else D.
 # The implementation's copies of new registers are named eco_ and the
-# reference name with every other character made _, as eco/cone_diff.py names
-# them. Ports given with --hold are constants (scan_en=0); outputs given with
+# reference name with each character other than a letter, digit or _ made _,
+# as eco/cone_diff.py names them. Ports given with --hold are constants (scan_en=0); outputs given with
 # --skip (scan_out*) are not compared.
 #
 #   equiv_check.py REFERENCE IMPLEMENTATION --lef ... --liberty ... --work DIR
@@ -248,7 +250,9 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held constant")
     parser.add_argument("--skip", nargs="*", default=[], help="output ports not compared (patterns)")
-    parser.add_argument("--conflicts", type=int, default=2000000)
+    parser.add_argument("--conflicts", type=int, default=2000000, help="conflict limit per output")
+    parser.add_argument("--sweeps", type=int, nargs="*", default=[100, 10000],
+                        help="conflict limits of the SAT sweeps before the outputs are solved")
     parser.add_argument("--abc", default="yosys-abc")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -297,7 +301,10 @@ def main():
     if os.path.exists(rest):
         os.remove(rest)
     graph.write(miter, outputs)
-    script = "&r %s; &st; &fraig -x -C %d; &sat -a -z -C %d -v; &w %s" % (miter, args.conflicts, args.conflicts, rest)
+    # Sweeping at small conflict limits first merges the nodes that are easy to
+    # prove equal, so that the full limit is spent on the few outputs left
+    sweeps = "".join("&fraig -x -C %d; " % limit for limit in args.sweeps)
+    script = "&r %s; &st; %s&sat -a -z -C %d -v; &w %s" % (miter, sweeps, args.conflicts, rest)
     print("equiv_check: %s -c '%s'" % (args.abc, script), flush=True)
     log_path = os.path.join(args.work, "abc.log")
     with open(log_path, "w") as log:

@@ -29,12 +29,22 @@ Check                          Bad input                                 Result
 ``eco/equiv_check.py``         A copy with the flip-flop of lane 0's     2 unpaired registers, 2 points in one netlist
                                ``crc_check.crc[5]`` renamed              only, 19 points disproved (the CRC bits it
                                                                          feeds); exit 1
+``eco/equiv_check.py``         Release 1.0's synthesized netlist, which  6 unpaired registers (the ECO's new ones), 3
+                               lacks the ECO's change                    points disproved (``response_data[13:12]``,
+                                                                         ``response_error``), 109 proved at up to
+                                                                         2,000,000 conflicts; exit 1 after 6 min
 =============================  ========================================  ================================================
 
-The equivalence check's two bad inputs were made from the resynthesized
-patched netlist (``build/eco/synth.v``, commit ``f71ab98``), compared with
-itself as the reference; the ECO database's netlist was not yet built
-again on this machine.
+The equivalence check's bad inputs were compared with the resynthesized
+patched netlist (``build/eco/synth.v``) as the reference: two copies of it
+with one change each, and release 1.0's own synthesized netlist, whose
+differences are exactly the ECO's register change. The ECO database's
+netlist was not yet built again on this machine. The three runs used the
+check's staged ABC command (SAT sweeps at 100 and 10,000 conflicts a node,
+then up to 2,000,000 an output). The first command, one sweep at
+2,000,000 conflicts a node, ran for 48 minutes on the third input without
+an answer and was stopped; the staged one answered in 6 minutes, and on
+the two copies in under 30 s each, with the results above.
 
 The floorplan and scan check was shown failing in `floorplan-check-r0`_.
 
