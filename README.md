@@ -235,7 +235,8 @@ which is the project's sign-off and is required. Only `SIGNOFF PASS` from
 `make ci` runs the function checks, the release 1.1 bench included, and
 the flow through placement in two lanes side by side. Run one after
 another they took 40 minutes (2,378 s, the CI run of commit `3ddc0ca`);
-the last CI run in two lanes took 1,902 s.
+the last CI run in two lanes, of commit `f367a14` with the release 1.1
+bench, took 1,725 s.
 
 `make signoff` from a clean checkout of release 1.0 (`07af79b`) took
 4 hours 07 minutes on 15 cores, not the three and a half hours this
@@ -323,5 +324,3 @@ These items are not failures of a check, but are open:
 - Some receive trees are a few ps under the 250 ps lower end of the plan's
   range at SS (rx_clk2 244.8 ps mean on the ECO block). The cap of 350 ps
   is met.
-- CI's time with the release 1.1 bench added is measured only by the next
-  CI run.
