@@ -33,12 +33,15 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `rebuild-port-buffers`_   route    +9.7      0           +6.0                0                   Extracted, 80 min
 `signoff-third`_          signoff  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, clean build
 `release-1.0`_            release  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, record compared
-`tree-repeat`_            cts                                                            Tree stage twice, bit for bit equal
-`eco-1.1`_                eco                                                            Attempts 1 to 4 stopped on DRT-1231
-`eco-1.1`_                eco                                                            Attempt 5 cut off with its machine
-`eco-1.1`_                eco      +1.5      0           +6.7                0           ECO routed, 104 cells added
+`tree-repeat`_            cts                                                                    Tree stage twice, bit for bit equal
+`eco-1.1`_                eco                                                                    Attempts 1 to 4 stopped on DRT-1231
+`eco-1.1`_                eco                                                                    Attempt 5 cut off with its machine
+`eco-1.1`_                eco      +1.5      0           +6.7                0                   ECO routed, 104 cells added
 `signoff-1.1`_            signoff  +6.0      0           +4.0                0       21,008      SIGNOFF PASS, release 1.0 rebuilt
 `signoff-1.1`_            signoff  +1.5      0           +4.7                0       21,013      FAIL: equiv, 134 registers
+`release-1.1`_            eco      +3.8      0           +7.0                0                   ECO on the named build's database
+`release-1.1`_            signoff  +8.6      0           +4.1                0       21,008      SIGNOFF PASS, release 1.0 rebuilt
+`release-1.1`_            signoff  +3.8      0           +5.3                0       21,013      OPEN: equiv, 21 undecided, tool row
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -58,6 +61,7 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _grt-first: grt-first.rst
 .. _route-first: route-first.rst
 .. _rebuild-neighbour: rebuild-neighbour.rst
+.. _release-1.1: release-1.1.rst
 .. _signoff-first: signoff-first.rst
 .. _eco-ports: eco-ports.rst
 .. _signoff-second: signoff-second.rst

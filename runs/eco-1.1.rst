@@ -164,7 +164,7 @@ ECO figures
 -----------
 
 .. image:: ../doc/img/layout-eco.png
-   :alt: The routed ECO block, written by the release 1.0 fill stage (build/eco/rtmr/reports/final_layout.png)
+   :alt: The routed ECO block of the release run (release-1.1), written by the release 1.0 fill stage (build/eco/rtmr/reports/final_layout.png)
 
 
 ==================================  =====================================

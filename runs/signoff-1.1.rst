@@ -135,7 +135,11 @@ Attempt 3 (commit ``4222d1f``) gives the check more time, ``patience =
 the check's command and does not change with patience, so on the replay
 above about 20 registers are expected to stay undecided however long it
 runs. The run of attempt 3 is the equiv group of the release run in
-`release-1.1`_.
+`release-1.1`_. There the check's ABC run ended, after about 22 minutes,
+and left 21 registers undecided, all bits of ``crc_check.crc``, and none
+differing; the staged command of ``eco/equiv_check.py`` proved the same
+``abc.aig`` equal in full in 6 min 50 s. The item is listed as a
+``tool:`` row.
 
 The project's scripts on the ECO block
 --------------------------------------

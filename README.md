@@ -13,14 +13,21 @@ error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 
 **Release 1.0** (commit `3396f35`) is the block as signed off and handed
 over. **Release 1.1** changes two registers, made as an ECO on the routed
-database of release 1.0 (section Release 1.1 below). It is built, but it
-is **not signed off yet**. Its clean build and whole sign-off run
-([signoff-1.1](runs/signoff-1.1.rst)) passed every group but one and
-ended in `SIGNOFF FAIL rtmr-eco (not signed off): 28 passed; failed:
-equiv`: 134 registers of the ECO block differ from the resynthesized
-patched netlist, four flip-flops that synthesis leaves unnamed and the
-registers they feed (see Open items). That row stands in `signoff/pending`,
-so no release 1.1 is declared and `--release` was not run.
+database of release 1.0 (section Release 1.1 below). Release 1.1 is this
+commit's ECO block, built by its release run
+([release-1.1](runs/release-1.1.rst)), and **it is not signed off**: the
+ECO configuration ended in `SIGNOFF OPEN rtmr-eco (not signed off): 28
+passed; open: equiv`. One item is open, the
+equivalence proof of the ECO netlist against the resynthesized patched
+netlist (`rtmr-eco:equiv:registers` in `signoff/pending`, a `tool:` row):
+the sign-off command leaves 21 of 19,332 registers undecided, all CRC-32
+check registers, because its ABC run has a fixed limit of 50,000
+conflicts. None differs. The project's own check `make eco-equiv` stands
+in for it and proved all 21,025 compare points equal in that run (see
+Open items). `--release` allows nothing open, so it was not run. In the same
+run release 1.0 was rebuilt from a clean checkout and ended in
+`SIGNOFF PASS rtmr: 29 passed`, figure for figure the build that release
+1.0 names.
 
 **Release 1.0** is commit `3396f35`. A clean-checkout `make signoff` (a
 fresh clone with an empty `build/`, commit `e953aea`) built it to GDS and
@@ -81,8 +88,8 @@ file list only.
 | Cells removed | 68 |
 | Cells resized | 0 |
 | Cells moved | 0 (goal 0) |
-| Nets rerouted | 15,578 |
-| ECO stage time, 8 threads | about 65 minutes from the release 1.0 database to the GDS (53 min 56 s to route); the aim of one hour was missed |
+| Nets rerouted | 15,415 in the release run (15,578 in the clean build of signoff-1.1, on the other host group's database) |
+| ECO stage time, 8 threads | 93 min 31 s from the cone copy to the GDS in the release run, with the release 1.0 sign-off run beside it for 73 minutes (detailed route 4,591 s); about 65 minutes in the clean build of [signoff-1.1](runs/signoff-1.1.rst) (53 min 56 s to route); the aim of one hour was missed both times |
 | New flip-flops in scan chains | `s_axi_wdata[13:12]`'s request registers behind `axi_slave.s_axi_rdata[25]` in the `axi_clk` chain 11 (73 to 75 flip-flops); `EVENTS[13:12]` behind a lane 3 correction register and the two group aligned registers behind two lane 2 encoder registers, in the `core_clk` chains 4 and 5 (1,301 to 1,303 and 1,302 to 1,304); `make eco-scan-shift` shifts every bit of all 16 chains |
 
 ## Targets and results
@@ -91,80 +98,84 @@ Release 1.0's figures come from the build that release 1.0 names: a fresh
 clone with an empty `build/`, built to GDS and the views on commit
 `f77a1a9`, then moved to commit `e953aea` (which changes no flow input)
 for `make signoff` ([rebuild-port-buffers](runs/rebuild-port-buffers.rst),
-[signoff-third](runs/signoff-third.rst)). The ECO block's come from the
-clean build of [signoff-1.1](runs/signoff-1.1.rst), which built release 1.0
-again and then the ECO; its sign-off run failed equiv (Open items), and
-every other figure below passed there.
+[signoff-third](runs/signoff-third.rst)); the release run of release 1.1
+rebuilt the same figures. The ECO block's come from that release run
+([release-1.1](runs/release-1.1.rst)), in which the ECO configuration's
+only failing group was equiv (Open items); every other figure below
+passed there.
 
 | Target | Limit | Release 1.0 | Release 1.1 (ECO block, not signed off) | Source |
 |---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF, extracted | met | func +8.6 ps at SS (clean builds since: +6.0 ps, see below) | func +1.5 ps at SS | sign-off slack |
-| Hold, func and shift, SS, TT and FF, extracted | met | func +6.0 ps at FF, +13.9 ps at TT; shift +4.1 ps at FF | func +7.4 ps at FF, +15.4 ps at TT; shift +4.7 ps at FF | sign-off slack |
-| Hold inside the block under the views' constraints | no miss at any corner | at least +6.0 ps at FF, +8.9 ps at TT, both modes | at least +6.9 ps at FF, +9.0 ps at TT, both modes | `make hold-report`, `make eco-hold-report` |
-| Insertion delay, every clock | 350 ps or less | 252.6 ps core_clk mean, 271.3 ps latest sink (rx_clk0), at SS | 253.3 ps core_clk mean, 270.2 ps latest sink (rx_clk0), at SS | `make clock-report`, `make eco-clock-report` |
-| Skew within a domain | 80 ps or less | core_clk registers 26.6 ps, all sinks 35.9 ps at SS; rx_clk2 36.4 ps | core_clk registers 26.9 ps, all sinks 36.2 ps at SS; rx_clk2 34.8 ps | same |
-| Trees balanced to a common insertion | within 30 ps | 6.4 ps at SS, 10.6 ps at TT, 15.3 ps at FF | 8.5 ps at SS, 12.0 ps at TT, 15.5 ps at FF | same |
-| Hold-buffer area | 8% of standard-cell area or less | 3.55% (9,137 buffers, 666.1 um2) | 3.55% (9,138 buffers, 666.2 um2) | `make block-figures`, `make eco-block-figures` |
+| Setup, func and shift, SS, TT and FF, extracted | met | func +8.6 ps at SS (clean builds give +8.6 or +6.0 ps by host, see below) | func +3.8 ps at SS | sign-off slack |
+| Hold, func and shift, SS, TT and FF, extracted | met | func +6.0 ps at FF, +13.9 ps at TT; shift +4.1 ps at FF | func +7.0 ps at FF, +15.3 ps at TT; shift +5.3 ps at FF | sign-off slack |
+| Hold inside the block under the views' constraints | no miss at any corner | at least +6.0 ps at FF, +8.9 ps at TT, both modes | at least +5.5 ps at FF (`s_axi_wdata[12]` into its new request register), +8.0 ps at TT, both modes | `make hold-report`, `make eco-hold-report` |
+| Insertion delay, every clock | 350 ps or less | 252.6 ps core_clk mean, 271.3 ps latest sink (rx_clk0), at SS | 253.1 ps core_clk mean, 272.8 ps latest sink (rx_clk0), at SS | `make clock-report`, `make eco-clock-report` |
+| Skew within a domain | 80 ps or less | core_clk registers 26.6 ps, all sinks 35.9 ps at SS; rx_clk2 36.4 ps | core_clk registers 26.5 ps, all sinks 35.5 ps at SS; rx_clk2 36.2 ps | same |
+| Trees balanced to a common insertion | within 30 ps | 6.4 ps at SS, 10.6 ps at TT, 15.3 ps at FF | 6.8 ps at SS, 11.0 ps at TT, 15.2 ps at FF | same |
+| Hold-buffer area | 8% of standard-cell area or less | 3.55% (9,137 buffers, 666.1 um2) | 3.55% (9,137 buffers, 666.1 um2) | `make block-figures`, `make eco-block-figures` |
 | SLVT share | 28% of cells or less | 9.07% | 9.07% | same |
 | Starting utilization | 54% | 53.91% (62.0% routed) | 53.91% (62.02% routed) | same |
 | Die outline | 35,528 um2 or less | 35,528 um2 (230.85 x 153.90 um, 1.5 : 1) | unchanged (frozen) | sign-off goals, frozen |
 | Port buffers | one at every port that switches | 1,021 buffers, each within 3.9 um of its pin after placement | 1,023: two more for `s_axi_wdata[13:12]`, 2.2 um from their pins | sign-off electrical |
-| Static IR drop | 2% per rail | VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run) | 1.90% worst rail, at 134.9 mW (TT, workload run) | sign-off ir, power |
+| Static IR drop | 2% per rail | VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run) | VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run) | sign-off ir, power |
 | Correction latency | 24 cycles or less | 20 cycles | 20 cycles | `make latency` |
 | Lane throughput, full rate | 16 cycles a block or less | 16 | 16 | sign-off goals, bench run `fullrate` |
 | Bench runs | all pass | 9 of 9, also on the synthesized and final netlists (18 of 18) | 12 of 12 on the patched copy, also on its synthesized and final netlists (24 of 24) | sign-off bench, gatesim |
-| Mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | 29 of 30 (97%) with the counter bench, 28 of 30 (93%) by the design's own runs; control 20 of 20 | sign-off mutants |
-| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | 100% of lines, 99.8% of branches | sign-off coverage |
-| Cells | about 50,000 (size check: 150,000) | 119,844 synthesized, 131,830 routed without fill | 120,528 synthesized from the patched RTL, 131,867 routed without fill | sign-off size, `make unit-cells` |
+| Mutants caught | 85% of all, 70% in control | 28 of 30 (93%), 20 of 20 | 29 of 30 (97%) with the counter bench, one proved equivalent; 28 of 30 (93%) by the design's own runs (signoff-1.1); control 20 of 20 | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% of lines, 99.8% of branches | 100% of lines (1,091), 100% of branches (505) | sign-off coverage |
+| Cells | about 50,000 (size check: 150,000) | 119,844 synthesized, 131,830 routed without fill | 120,528 synthesized from the patched RTL, 131,866 routed without fill | sign-off size, `make unit-cells` |
 | Routing layers | signals M1 to M7, power M8 and M9 | as required | as required | sign-off routing |
-| Global route overflow, router violations | none | 0 and 0, detailed route in 80 minutes | 0 router violations, ECO detailed route in 52 minutes | [eco-1.1](runs/eco-1.1.rst) |
+| Global route overflow, router violations | none | 0 and 0, detailed route in 80 minutes | 0 router violations, ECO detailed route in 77 minutes (4,591 s) | [release-1.1](runs/release-1.1.rst) |
 | DRC of the GDS | no class beyond a stock block's | passes on 77 of 384 windows | passes on 77 of 384 windows | sign-off drc |
 | LVS of the GDS | clean | passes (metal traced to pins; the kit has no LVS deck) | passes (metal traced to pins) | sign-off lvs |
 | Scan shift, 16 chains | every bit | 19,326 flip-flops, every bit right | 19,332 flip-flops, every bit right | `make scan-shift`, `make eco-scan-shift` |
 | Control outputs after reset, four-state | none unknown | 0 of 504 samples, on synth.v and final.odb | 0 of 504 samples, on the ECO's synth.v and final.odb | `make reset-xcheck`, `make eco-reset-xcheck` |
 
 Slack by mode and corner on the two blocks, worst of all path groups from
-the sign-off command's figures (release 1.0 from its rebuild in
-[signoff-1.1](runs/signoff-1.1.rst), which is the one that sits under the ECO):
+the sign-off command's figures, both from the release run
+([release-1.1](runs/release-1.1.rst)), whose release 1.0 rebuild sits under
+the ECO:
 
 | Check | Mode | Corner | Release 1.0, rebuilt | Release 1.1 (ECO) |
 |---|---|---|---:|---:|
-| Setup | func | SS | +6.0 ps | +1.5 ps |
-| Setup | func | TT | +125.3 ps | +126.0 ps |
-| Setup | func | FF | +191.6 ps | +192.0 ps |
-| Setup | shift | SS | +3,453.1 ps | +3,445.6 ps |
-| Setup | shift | TT | +3,517.3 ps | +3,511.3 ps |
-| Setup | shift | FF | +3,556.1 ps | +3,550.9 ps |
-| Hold | func | SS | +25.5 ps | +26.0 ps |
-| Hold | func | TT | +15.8 ps | +15.4 ps |
-| Hold | func | FF | +6.9 ps | +7.4 ps |
-| Hold | shift | SS | +25.5 ps | +26.0 ps |
-| Hold | shift | TT | +13.6 ps | +14.6 ps |
-| Hold | shift | FF | +4.0 ps | +4.7 ps |
+| Setup | func | SS | +8.6 ps | +3.8 ps |
+| Setup | func | TT | +127.0 ps | +124.6 ps |
+| Setup | func | FF | +191.8 ps | +191.5 ps |
+| Setup | shift | SS | +3,458.5 ps | +3,454.3 ps |
+| Setup | shift | TT | +3,522.7 ps | +3,518.1 ps |
+| Setup | shift | FF | +3,560.6 ps | +3,557.7 ps |
+| Hold | func | SS | +24.6 ps | +24.9 ps |
+| Hold | func | TT | +13.9 ps | +15.3 ps |
+| Hold | func | FF | +6.0 ps | +7.0 ps |
+| Hold | shift | SS | +24.6 ps | +24.9 ps |
+| Hold | shift | TT | +13.9 ps | +14.6 ps |
+| Hold | shift | FF | +4.1 ps | +5.3 ps |
 
 ### Spread between clean builds of release 1.0
 
-Three clean builds of release 1.0 are known: the one that release 1.0
+Four clean builds of release 1.0 are known: the one that release 1.0
 names, a clean-checkout `make signoff` of commit `07af79b` on another
-machine, and the rebuild of release 1.0 in the clean build of
-[signoff-1.1](runs/signoff-1.1.rst).
-Placement repeated exactly in all three. The tree stage repeats bit for
-bit on one machine at the pinned thread count ([tree-repeat](runs/tree-repeat.rst)),
-so the spread comes from the host; the two later builds, on two further
-machines, agree with each other in every figure below.
+machine, the rebuild of release 1.0 in the clean build of
+[signoff-1.1](runs/signoff-1.1.rst), and the rebuild in the release run
+of release 1.1 ([release-1.1](runs/release-1.1.rst)), each on a machine
+of its own. Placement repeated exactly in all four. The tree stage
+repeats bit for bit on one machine at the pinned thread count
+([tree-repeat](runs/tree-repeat.rst)), so the spread comes from the host:
+the builds fall into two groups, and within a group every figure below is
+equal.
 
-| Figure | Build that release 1.0 names | Clean run of `07af79b` | Rebuild in [signoff-1.1](runs/signoff-1.1.rst) |
-|---|---|---|---|
-| Hold TNS at FF before tree repair | -36,196.0 ps | -36,193.0 ps | -36,193.0 ps |
-| Hold buffers | 9,137 | 9,138 | 9,138 |
-| Setup at SS, ECO stage extraction | +9.7 ps | +6.8 ps | +6.8 ps |
-| Sign-off setup, func SS | +8.6 ps | +6.0 ps | +6.0 ps |
-| Sign-off hold, shift FF | +4.1 ps | +4.0 ps | +4.0 ps |
-| Views' hold FF / TT / SS | +6.0 / +10.5 / +6.3 ps | +6.9 / +10.3 / +6.5 ps | +6.9 / +10.3 / +6.5 ps |
+| Figure | Build that release 1.0 names, and the release 1.1 run | Clean run of `07af79b`, and the rebuild in [signoff-1.1](runs/signoff-1.1.rst) |
+|---|---|---|
+| Hold TNS at FF before tree repair | -36,196.0 ps | -36,193.0 ps |
+| Hold buffers | 9,137 | 9,138 |
+| Setup at SS, ECO stage extraction | +9.7 ps | +6.8 ps |
+| Sign-off setup, func SS | +8.6 ps | +6.0 ps |
+| Sign-off hold, shift FF | +4.1 ps | +4.0 ps |
+| Views' hold FF / TT / SS | +6.0 / +10.5 / +6.3 ps | +6.9 / +10.3 / +6.5 ps |
 
-A clean build reproduces +6.0 ps of sign-off setup at SS; +8.6 ps is the
-figure of the build that release 1.0 names, and the spread seen between
-clean builds is 2.6 ps.
+A clean build gives +8.6 ps or +6.0 ps of sign-off setup at SS, by the
+host it runs on; release 1.0 names +8.6 ps, the release 1.1 run rebuilt
+exactly that, and the spread seen between clean builds is 2.6 ps.
 
 The cell count is 2.4 times the estimate of 50,000, below the size check of
 150,000. `make unit-cells` splits it by unit, counting each unnamed gate
@@ -245,6 +256,13 @@ README gave before. In the clean build of signoff-1.1, release 1.0 took
 routing), the ECO about 65 minutes to its GDS, and the rest of `make
 signoff` 70 minutes, in which the ECO's sign-off run was killed for memory;
 run again alone at 14 jobs it took 58 minutes ([signoff-1.1](runs/signoff-1.1.rst)).
+The release run of release 1.1, `make signoff` from a clean checkout,
+took 5 hours 47 minutes (5 h 46 min 46 s) on 15 cores: release 1.0 2
+hours 26 minutes to GDS and the views (82 minutes of detailed routing),
+the ECO 1 hour 34 minutes from the cone copy to its GDS beside the
+release 1.0 sign-off run, the ECO's views 19 minutes, and its sign-off
+run 78 minutes with the project's steps beside it
+([release-1.1](runs/release-1.1.rst)).
 
 ## Documents
 
@@ -260,42 +278,57 @@ run again alone at 14 jobs it took 58 minutes ([signoff-1.1](runs/signoff-1.1.rs
 
 ## Open items
 
-`signoff/pending` holds one row:
+`signoff/pending` holds one row, for the ECO configuration:
 
-- **equiv of the ECO block fails** (`rtmr-eco:equiv:registers`). 134 of
-  19,344 registers' next states differ from the resynthesized patched
-  netlist: `_217705_`, `_217707_`, `_217709_` and `_217711_`, four of the
-  16 flip-flops that synthesis leaves unnamed, and registers they feed
-  (every bit of lane 1's `tx_port.tx_data` and `regs.response_data[17:0]`).
-  The two syntheses number their unnamed flip-flops differently (in the
-  resynthesis those four names are gates), the ECO database keeps release
-  1.0's names, and the check did not pair these four, so what they feed
-  differs too. `eco/cone_diff.py`, which compares the two netlists by
-  value, found no change outside the listed registers, the `rtl` check of
-  the ECO netlist against the patched RTL passed, and gate-level
-  simulation of the ECO netlist passed all 12 runs; none of that is the
-  equivalence proof that sign-off asks for. The cause is not proved, and
-  one attempt has been made. The next step is to give those flip-flops
-  in the ECO database the names that the resynthesis gives them, matched
-  by value as `eco/cone_diff.py` already does for nets, and run equiv
-  again. Release 1.1 stays undeclared until it passes.
+- **equiv of the ECO block is undecided** (`rtmr-eco:equiv:registers`,
+  reason `tool:`). In the release run ([release-1.1](runs/release-1.1.rst)),
+  with `patience = 3`, the sign-off command's equiv left 21 of 19,332
+  registers undecided: bits of `crc_check.crc` in all four lanes. None
+  differs. The check hands the cones that its own matching does not settle
+  to ABC with a fixed limit of 50,000 conflicts (`abc.log.cmd` in its
+  folder), which patience does not raise. The resynthesis of the patched
+  RTL restructured the XOR networks (12,309 of 19,366 register cones differ
+  in structure from release 1.0), and those cones need more than that.
+  On the same `abc.aig`, ABC with SAT sweeps at 100 and 10,000 conflicts a
+  node and then up to 2,000,000 conflicts an output proved all 19,332
+  outputs equal in 6 min 50 s. Three attempts were made
+  ([signoff-1.1](runs/signoff-1.1.rst)): as built, 134 registers differed
+  (unnamed clone flip-flops not paired) and 324 were undecided; with the
+  clones named as in release 1.0 none differed and 323 were undecided;
+  with patience 3, 21 were undecided. The stand-in is `make eco-equiv`
+  (`eco/equiv_check.py`): it reads the resynthesized netlist and the ECO
+  block's netlist with the cells' Liberty functions into one AIG, pairs
+  the registers by name, and has ABC prove every register's next state,
+  clock gate enable, register file input and output port equal (scan_en
+  held 0, scan_out not compared). In the release run it proved all 21,025
+  compare points equal (19,332 registers paired; 104 outputs left after
+  the sweeps, all unsatisfiable, 378 s of SAT), in 8 min 27 s. It is seen to fail on three
+  bad inputs ([checks-bad-inputs](runs/checks-bad-inputs.rst)). It is the
+  project's own check, not the sign-off command's, so release 1.1 is not
+  signed off.
 
 These items are not failures of a check, but are open:
 
-- Setup at SS has +1.5 ps of margin on the ECO block (release 1.0: +8.6 ps
-  on its named build, +6.0 ps on later clean builds). The new cones load
-  the write-request decode of the register block, and the path from
-  `axi_slave.request_toggle` (axi_clk) to `regs.log_uncorrectable[11]`
-  (core_clk) lost about 50 ps. Under the views' constraints, whose clock
-  ports have no driving cell, the same path misses setup by 28.5 ps at SS
-  (`views: SS setup WNS -28.5 ps`; release 1.0 +11.2 ps); that path is
-  internal to the block, so the Liberty views do not carry it. A buffer
-  between the decode and the new cones would recover it, at the cost of
-  another ECO round.
-- The ECO stage took about 65 minutes from the release 1.0 database to
-  the GDS at 8 threads, against an aim of under one hour. Most of it is
-  the detailed routing of 18,127 nets whose pins barely cross a router
-  tile edge, rerouted so that the router does not stop on them
+- Setup at SS has +3.8 ps of margin on the ECO block in the release run (release 1.0
+  rebuilt in the same run: +8.6 ps; the ECO of [signoff-1.1](runs/signoff-1.1.rst), on
+  the other host group's release 1.0 database: +1.5 ps). The new cones
+  load the write-request decode of the register block, which the path
+  from `axi_slave.request_toggle` (axi_clk) to `regs.log_uncorrectable[11]`
+  (core_clk) crosses; in signoff-1.1 that path lost about 50 ps and was
+  the worst. Under the views' constraints, whose clock ports have no
+  driving cell, the views stage reports setup WNS -26.0 ps at SS on the
+  ECO block (`views: SS setup WNS -26.0 ps`; release 1.0 rebuilt +11.7
+  ps). In signoff-1.1 the path behind the same kind of miss (-28.5 ps) was
+  that one, internal to the block, so the Liberty views do not carry it;
+  the path was not reported again in the release run. A buffer between
+  the decode and the new cones would recover it, at the cost of another
+  ECO round.
+- The ECO stage took 93 min 31 s from the cone copy to the GDS at 8
+  threads in the release run, with the release 1.0 sign-off run beside it
+  for most of that time, and about 65 minutes in the clean build of
+  signoff-1.1; the aim is under one hour. Most of it is the detailed
+  routing of 18,127 nets whose pins barely cross a router tile edge,
+  rerouted so that the router does not stop on them
   ([eco-1.1](runs/eco-1.1.rst)).
 - One mutant of release 1.1 survives: it changes a drop condition in the
   deskew buffer whose two terms are never high together. The bench binds
