@@ -71,7 +71,7 @@ power-breakdown: $(POWER_ODB)
 # Clock gates, the flip-flops behind them and their enable duty
 GATE_NETLIST ?= $(RTMR_OUT)/final.odb
 GATE_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
-GATE_EXPECT ?= 179
+GATE_EXPECT ?= 183
 gate-report: $(GATE_NETLIST)
 	$(PYTHON) scripts/gate_report.py $(GATE_NETLIST) $(GATE_ACTIVITY) --expect-gates $(GATE_EXPECT) --out build/gate_report
 

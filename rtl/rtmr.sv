@@ -74,6 +74,7 @@ module rtmr (
 
   logic              core_rst;
   logic              core_rst_next;
+  logic              core_rst_hold;
   logic              axi_rst;
   logic [3:0]        rx_rst;
 
@@ -134,14 +135,16 @@ module rtmr (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .rst      (core_rst),
-    .rst_next (core_rst_next)
+    .rst_next (core_rst_next),
+    .rst_hold (core_rst_hold)
   );
 
   rtmr_reset_sync axi_reset_sync (
     .clk      (axi_clk),
     .rst_n_in (axi_rst_n),
     .rst      (axi_rst),
-    .rst_next ()
+    .rst_next (),
+    .rst_hold ()
   );
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
@@ -149,7 +152,8 @@ module rtmr (
       .clk      (rx_clk[lane]),
       .rst_n_in (rx_rst_n[lane]),
       .rst      (rx_rst[lane]),
-      .rst_next ()
+      .rst_next (),
+      .rst_hold ()
     );
 
     rtmr_lane lane_pipe (
@@ -250,7 +254,7 @@ module rtmr (
   rtmr_axi_slave axi_slave (
     .clk                      (axi_clk),
     .rst                      (axi_rst),
-    .core_rst                 (core_rst),
+    .core_hold                (core_rst_hold),
     .s_axi_awvalid            (s_axi_awvalid),
     .s_axi_awready            (s_axi_awready),
     .s_axi_awaddr             (s_axi_awaddr[11:2]),

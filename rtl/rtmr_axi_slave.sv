@@ -3,7 +3,7 @@
 module rtmr_axi_slave (
   input  logic        clk,
   input  logic        rst,
-  input  logic        core_rst,
+  input  logic        core_hold,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -56,6 +56,8 @@ module rtmr_axi_slave (
   logic        arvalid_q;
   logic        write_ready;
   logic        read_ready;
+  logic        write_take;
+  logic        read_take;
   logic        bvalid;
   logic        rvalid;
   logic        error;
@@ -75,7 +77,12 @@ module rtmr_axi_slave (
     end
   end
 
-  // Capture address and data at the handshake
+  // Take an access only where the port's valids meet the ready. A manager in
+  // reset drops its valids under a ready that the registered copies raised.
+  assign write_take = write_ready && s_axi_awvalid && s_axi_wvalid;
+  assign read_take  = read_ready && s_axi_arvalid;
+
+  // Capture address and data under the ready
   always_ff @(posedge clk) begin
     if (write_ready) begin
       request_address <= s_axi_awaddr;
@@ -122,19 +129,19 @@ module rtmr_axi_slave (
       read_ready  <= 1'b0;
       case (state)
         IDLE: begin
-          if (!core_rst && awvalid_q && wvalid_q) begin
+          if (!core_hold && awvalid_q && wvalid_q) begin
             state       <= TAKE_WRITE;
             write_ready <= 1'b1;
-          end else if (!core_rst && arvalid_q) begin
+          end else if (!core_hold && arvalid_q) begin
             state      <= TAKE_READ;
             read_ready <= 1'b1;
           end
         end
         TAKE_WRITE: begin
-          state <= WAIT_CORE;
+          state <= write_take ? WAIT_CORE : IDLE;
         end
         TAKE_READ: begin
-          state <= WAIT_CORE;
+          state <= read_take ? WAIT_CORE : IDLE;
         end
         WAIT_CORE: begin
           if (response_done) begin
@@ -161,9 +168,9 @@ module rtmr_axi_slave (
 
   // Mark the request kind
   always_ff @(posedge clk) begin
-    if (write_ready) begin
+    if (write_take) begin
       request_write <= 1'b1;
-    end else if (read_ready) begin
+    end else if (read_take) begin
       request_write <= 1'b0;
     end
   end
@@ -172,7 +179,7 @@ module rtmr_axi_slave (
   always_ff @(posedge clk) begin
     if (rst) begin
       request_toggle <= 1'b0;
-    end else if (write_ready || read_ready) begin
+    end else if (write_take || read_take) begin
       request_toggle <= !request_toggle;
     end
   end

@@ -27,12 +27,13 @@ module rtmr_block_align
   localparam logic [8*OFFSETS-1:0] OFFSET = {8'd64, 8'd61, 8'd53, 8'd45, 8'd37, 8'd29, 8'd21, 8'd13, 8'd5, 8'd0};
   localparam int ACCUMULATOR_BITS = 152;
 
-  // Three staging slots, so that the FIFO pop never waits on take and the
-  // head word's flags come from flops
-  localparam int SLOTS = 3;
+  // Four staging slots, so that the FIFO pop never waits on take, the head
+  // word's flags come from flops, and a pair of idle words and the start word
+  // behind them are all staged when a block ends
+  localparam int SLOTS = 4;
 
   logic [95:0] slot_words [SLOTS];
-  logic [1:0]  slot_count;
+  logic [2:0]  slot_count;
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
 
@@ -42,6 +43,7 @@ module rtmr_block_align
   logic        staged_start;
   logic        staged_align;
   logic        staged_idle;
+  logic        staged_idle_pair;
 
   // Lock state
   logic       boundary;
@@ -120,9 +122,16 @@ module rtmr_block_align
     end
   end
 
+  // Drop the idle word behind an idle head in the same cycle. A block takes
+  // 16 emits, so dropping the idle words of a run one a cycle leaves the
+  // accumulator empty when the next start word is taken.
+  logic drop_pair;
+
+  assign drop_pair = take & idle_drop & staged_idle_pair;
+
   assign write = take & (start_word | in_block);
   assign lose_lock = locked & (event_loss | (take & mismatch_loss));
-  assign fifo_ready = (slot_count != 2'(SLOTS));
+  assign fifo_ready = (slot_count != 3'(SLOTS));
 
   // Work out the emit and room flags of the next fill as comparisons of
   // fill_base with constants, so that no adder sits in front of take. The
@@ -163,7 +172,7 @@ module rtmr_block_align
 
   // Stage FIFO words in turn
   logic             fifo_pop;
-  logic [1:0]       slots_left;
+  logic [2:0]       slots_left;
   logic [1:0]       next_slot;
   logic [SLOTS-1:0] slot_start;
   logic [SLOTS-1:0] slot_align;
@@ -172,8 +181,8 @@ module rtmr_block_align
 
   assign fifo_pop = fifo_valid & fifo_ready;
   assign staged_word = slot_words[read_slot];
-  assign slots_left = slot_count - {1'b0, take};
-  assign next_slot = !take ? read_slot : (read_slot == 2'(SLOTS - 1)) ? 2'd0 : read_slot + 2'd1;
+  assign slots_left = slot_count - {2'b0, take} - {2'b0, drop_pair};
+  assign next_slot = read_slot + {1'b0, take} + {1'b0, drop_pair};
 
   always_ff @(posedge clk) begin
     if (rst || rx_reset) begin
@@ -182,12 +191,12 @@ module rtmr_block_align
       read_slot <= '0;
       staged_valid <= 1'b0;
     end else begin
-      slot_count <= slots_left + {1'b0, fifo_pop};
+      slot_count <= slots_left + {2'b0, fifo_pop};
       if (fifo_pop) begin
-        write_slot <= (write_slot == 2'(SLOTS - 1)) ? 2'd0 : write_slot + 2'd1;
+        write_slot <= write_slot + 2'd1;
       end
       read_slot <= next_slot;
-      staged_valid <= (slots_left != 2'd0);
+      staged_valid <= (slots_left != 3'd0);
     end
   end
 
@@ -233,11 +242,13 @@ module rtmr_block_align
     end
   end
 
-  // Load the next head word's flags into their own flops
+  // Load the next head word's flags into their own flops, and whether the
+  // word behind it is staged and idle
   always_ff @(posedge clk) begin
     staged_start <= slot_start[next_slot];
     staged_align <= slot_align[next_slot];
     staged_idle <= slot_idle[next_slot];
+    staged_idle_pair <= (slots_left >= 3'd2) && slot_idle[next_slot + 2'd1];
   end
 
   // Track lock, block position and mismatches

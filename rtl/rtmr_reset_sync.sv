@@ -4,7 +4,8 @@ module rtmr_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst,
-  output logic rst_next
+  output logic rst_next,
+  output logic rst_hold
 );
 
   logic [3:0] stage;
@@ -16,5 +17,8 @@ module rtmr_reset_sync (
 
   assign rst = stage[3];
   assign rst_next = stage[2];
+
+  // Hold off from the first synchronized stage until the last one clears
+  assign rst_hold = |stage[3:1];
 
 endmodule

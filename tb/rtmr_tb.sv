@@ -166,7 +166,8 @@ module rtmr_tb;
   // Transmit ports and reset windows
 
   // Within a reset, tx_valid must be low after 4 synchronizer edges and one register edge, and the
-  // AXI readys after the next axi_clk edge as well, until the domain has left reset.
+  // AXI readys once the core domain is in reset, after the 4 synchronizer edges, until the domain has
+  // left reset, so that no access is taken while the registers are in reset.
   function automatic void watch_resets();
     if (core_fall_edges >= 0)
       core_fall_edges++;
@@ -180,7 +181,7 @@ module rtmr_tb;
       for (int l = 0; l < 4; l++)
         if (tx_valid[l])
           t.fail($sformatf("tx_valid%0d is high %0d core cycles into a core reset", l, core_fall_edges - 1));
-    if (core_fall_edges > 6 && (!core_rst_n || core_rise_edges <= 4)
+    if (core_fall_edges > 4 && (!core_rst_n || core_rise_edges <= 4)
         && (s_axi_awready || s_axi_wready || s_axi_arready))
       t.fail($sformatf("AXI ready is high %0d core cycles into a core reset", core_fall_edges - 1));
     if (axi_fall_edges > 4 && (!axi_rst_n || axi_rise_edges <= 4)
@@ -570,16 +571,17 @@ module rtmr_tb;
   endtask
 
   task automatic run_fullrate();
+    // Bring 13 blocks and two idle words, the densest line the source may send, in 208 core cycles
     for (int l = 0; l < 4; l++) begin
-      t.rx_base_period[l] = 1.2475;
+      t.rx_base_period[l] = 208.0 * t.core_period / 158.0;
       t.rx_ppm[l] = 0.0;
     end
     t.tx_word_period[0] = 0.0;
     t.tx_word_period[1] = 0.0;
     t.lane_skew[1] = 6.0;
     t.lane_skew[3] = 14.0;
-    t.source_run_max = 14;
-    t.source_idle_words = 1;
+    t.source_run_max = 13;
+    t.source_idle_words = 2;
     t.plan_weight[PLAN_CORRECTABLE] = 8;
     t.plan_weight[PLAN_LATE] = 20;
     t.plan_weight[PLAN_UNCORRECTABLE] = 6;

@@ -979,7 +979,7 @@ package rtmr_tb_traffic;
       real value;
       count = last - first;
       if (whole_periods)
-        count = count / 14 * 14;
+        count = count / source_run_max * source_run_max;
       if (count < 14)
         fail($sformatf("too few blocks on lane %0d for %s", lane, name));
       value = real'(block_cycles[lane][first + count] - block_cycles[lane][first]) / real'(count);
