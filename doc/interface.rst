@@ -16,7 +16,8 @@ Port                  Dir  Meaning
 ``rx_dataN[111:0]``   in   56 trits, trit ``t`` on bits ``[2t+1:2t]``
 ``rx_clkN``           in   Recovered clock, 2.1875 ns nominal. Data is valid
                            875 ps after the rising edge at the pin and holds
-                           120 ps after the next one
+                           120 ps after the next one. 1.239 ns at the
+                           fastest, see below
 ``rx_rst_nN``         in   Receive domain reset, active low, asynchronous
 ====================  ===  =====================================================
 
@@ -30,10 +31,17 @@ Port                  Dir  Meaning
 ``tx_readyN``         in   The PHY takes the word on this ``core_clk`` edge
 ====================  ===  =====================================================
 
+The receive path takes the densest line that the source may send, 13
+blocks and two idle words, one block every 16 ``core_clk`` cycles, with
+``rx_clkN`` as fast as 1.239 ns. A faster line overflows the receive FIFO,
+which sets the lane's receive FIFO overflow event and drops lock.
+
 A word is transferred on each rising ``core_clk`` edge at which both
-``tx_validN`` and ``tx_readyN`` are high. ``tx_dataN`` holds while
-``tx_validN`` is high and ``tx_readyN`` is low. ``tx_readyN`` may be low for
-any number of cycles.
+``tx_validN`` and ``tx_readyN`` are high. ``tx_validN`` and ``tx_dataN`` hold
+until the word is taken. ``tx_readyN`` may be low for any number of cycles.
+The PHY takes words on all lanes of a group at one long-term rate; their
+``tx_readyN`` patterns may differ in phase. A stall of one lane alone leaves
+its words behind its group's by the stall until the group hunts again.
 
 North edge.
 
@@ -106,8 +114,8 @@ Offset   Name             Access  Contents
 0x204    ``LOG_STATUS``   RW1C    ``[4:0]`` entries held, ``[8]`` overflow
 =======  ===============  ======  =================================================
 
-Bits not listed read 0. Writes to RO registers answer OKAY and change
-nothing.
+Bits not listed read 0. Writes ignore bits that are not listed. Writes to
+RO registers answer OKAY and change nothing.
 
 ``LANE_MAP``. Reset value 0. A write of 0, 1 or 2 stores the value and is a
 mode change, even if the value is unchanged: every lane drops lock and
@@ -122,6 +130,7 @@ aligned from the cycle that it releases its first ALIGN blocks until it
 returns to hunt.
 
 ``EVENTS``. Each bit is set by its event and cleared by writing 1 to it.
+``[11:8]`` is set when a locked lane drops lock.
 Writing 0 leaves a bit as it is. A bit whose event occurs in the same cycle
 as a write of 1 stays set. Core reset clears every bit.
 
@@ -173,19 +182,24 @@ Resets as seen at the ports
 =================  =========================================================
 Reset              Seen at the ports
 =================  =========================================================
-``core_rst_n``     Within four ``core_clk`` cycles every ``tx_validN`` is low
-                   and the AXI ready outputs are low. Registers return to
-                   their reset values. An access already accepted completes
-                   with SLVERR and read data 0.
+``core_rst_n``     Within four ``core_clk`` cycles the AXI ready outputs are
+                   low, and within five every ``tx_validN`` is low.
+                   Registers return to their reset values. An access
+                   already accepted completes with SLVERR and read data 0.
 ``axi_rst_n``      Within four ``axi_clk`` cycles the slave is idle, with
                    no response pending and its ready outputs low. The access
-                   in progress gets no response. Registers keep their values.
-``rx_rst_nN``      Lane N drops lock and its group hunts. The other group
+                   in progress gets no response. An access that the slave
+                   has already taken may or may not take effect. Registers
+                   keep their values.
+``rx_rst_nN``      About five ``rx_clkN`` cycles and three to four
+                   ``core_clk`` cycles after the port falls, lane N drops
+                   lock and flushes, and its group hunts. The other group
                    carries on.
 =================  =========================================================
 
 The slave raises a ready output only after it has seen the matching valid
 input, as AXI allows, so a manager must not wait for ready before offering
-valid. An access may be offered in the first ``axi_clk`` cycle after a reset
+valid. It takes an access only on an edge at which the valid is high with
+the ready. An access may be offered in the first ``axi_clk`` cycle after a reset
 ends, and is then taken. No port accepts a transfer while the logic behind
 it is in reset.

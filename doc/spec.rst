@@ -115,9 +115,11 @@ At equal clocks the input then brings at most 13 blocks in 158 words and
 the output can carry 13 blocks in 157 words, so the block can delete one
 idle word in every 158, which covers 6,300 ppm against the 5,600 ppm
 worst case (300 ppm at each end and 5,000 ppm of down-spread at one end).
-The full-rate throughput run sends one idle word per 14 blocks at a faster
-receive clock and holds ``tx_readyN`` high, so the transmit side is not
-the limit there.
+The densest line that the source may send, 13 blocks and two idle words,
+is the full-rate line: 158 words in 208 core cycles, one block every 16
+core cycles, with ``rx_clkN`` at 1.239 ns. The full-rate throughput run
+sends it with ``tx_readyN`` held high, so the transmit side is not the
+limit there.
 
 FEC block code
 ~~~~~~~~~~~~~~
@@ -192,9 +194,11 @@ packs each into 16 words of 64 bits. It has two states.
   dropped; the next word is again a boundary word. Any other boundary word
   starts a block. Its kind is ALIGN if symbol 0 is ALIGN, START if symbol 0
   is START, and otherwise ALIGN if it is the 64th block after the last
-  ALIGN block and START if not. A boundary word whose symbol 0 is neither
-  START nor ALIGN, and which is not an idle word, is a mismatch. Four
-  mismatches in a row drop lock.
+  ALIGN block and START if not, counted from the last ALIGN block since
+  the lane locked; with none, START. A boundary word whose symbol 0 is
+  neither START nor ALIGN, and which is not an idle word, is a mismatch.
+  Four mismatches in a row drop lock. Idle words between them do not break
+  the row.
 
 Lock is also dropped on a receive FIFO overflow, on a receive reset, on a
 core reset and on every lane map write of 0, 1 or 2. Losing lock flushes
@@ -212,17 +216,26 @@ block align therefore hands the FEC at most four spliced blocks: the block
 across the gap and one block for each of up to three mismatches.
 It then either meets a true boundary (a misplaced boundary can move onto one
 across an idle word) or drops lock on the fourth mismatch and hunts again.
-A spliced block fails decoding (a block of random symbols is correctable
-with a probability of about 3 in 10^9), so it is forwarded as
-uncorrectable, adds one to ``UNCORR_BLKn``, is logged as uncorrectable with
-the next block number of the lane, and adds to no other counter. The lane's
-group is in hunt, so a spliced block of kind START is dropped from the
-deskew buffer and never sent. A spliced block of kind ALIGN can align the
-group and is then sent, with inverted check symbols.
+A spliced block is decoded, counted and logged like any other block, with
+the next block number of the lane. Most spliced blocks fail decoding (a
+block of random symbols is correctable with a probability of about 3 in
+10^9) and count as uncorrectable. Two kinds can decode as correctable. A
+mismatch block that block align starts on a block's last word after an
+overflow in hunt and fills with idle words lies within two bytes per
+interleave of the all-zero block, so it is corrected and fails its CRC. A
+block that lost only its last word differs from the sent block in bytes
+119 to 127, and is corrected to that block when byte 119 happens to match,
+about one case in eight. The lane's group is in hunt, so a spliced block of
+kind START is dropped from the deskew buffer and never sent. A spliced
+block of kind ALIGN can align the group and is then sent, with inverted
+check symbols if it is uncorrectable.
 
-Block align drops an idle word in the same cycle as it emits a block word,
-so that it keeps up with the line at full rate: 14 blocks and one idle
-word every 224 core cycles, 16 cycles a block.
+Block align drops idle words at a boundary in the same cycles as it emits
+block words, two idle words in one cycle when both are staged, so that it
+keeps up with the full-rate line: 13 blocks and two idle words every 208
+core cycles, 16 cycles a block. It stages four words ahead of the
+accumulator, which holds two emits, so the start word after a pair of
+idle words is taken while the accumulator still emits.
 
 FEC decode and correction buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +328,12 @@ A group also returns to hunt when any of its lanes drops lock, on a deskew
 overflow in any of its lanes, and on every lane map write of 0, 1 or 2.
 While a group hunts, its lanes send idle words.
 
+Deskew absorbs up to 60 words of skew between the lanes of a group with
+the worst rate offset counted (the transmit side 6,300 ppm slower than the
+source's 13 blocks and two idle words), and up to 72 words at equal rates.
+More skew can keep a group from aligning, or overflow the deskew buffer
+again and again.
+
 Transmit gearbox and port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -331,27 +350,32 @@ start word, and never inserts an idle word inside a block.
 ``rtmr_tx_port`` holds the 112-bit word with ``tx_validN`` and a small
 buffer, so that ``tx_readyN``, which arrives late in the cycle, drives only
 register enables. The gearbox issues a word only against a free buffer
-entry (credit), and the path sustains one word a cycle with
-``tx_readyN`` held high.
+entry (credit). With ``tx_readyN`` held high the path gives one word a
+cycle, except that blocks sent back to back leave at 12 words in 16
+cycles, because the deskew buffer is read one word a cycle.
 
-``tx_readyN`` arrives 424 ps after the ``core_clk`` edge and was the worst
-setup path of releases 1.0 and 1.1 (+5.6 to +8.6 ps at SS), because it
-selected the queue's next count and pointers and reached 123 flip-flops
-through up to five gates. In release 2.0 the port writes every arriving
-word into its three-entry queue, a word that goes straight to the output
-register included, and retires the entry that the output register took
-one cycle later, marked by the registered flag ``moved``. The queue's
-pointers and count therefore depend only on registered state and
-``in_valid``. On each data bit ``tx_readyN`` selects between two words
-prepared from registers, the next word and the held word, and otherwise
-drives only ``tx_validN``, ``moved`` and ``accepted``. In synthesis it now
-reaches 115 flip-flops through at most three gates.
+``tx_readyN`` arrives 424 ps after the ``core_clk`` edge. To keep it off
+the queue's control, the port writes every arriving word into its
+three-entry queue, a word that goes straight to the output register
+included, and retires the entry that the output register took one cycle
+later, marked by the registered flag ``moved``. The queue's pointers and
+count therefore depend only on registered state and ``in_valid``. On each
+data bit ``tx_readyN`` selects between two words prepared from registers,
+the next word and the held word, and otherwise drives only ``tx_validN``,
+``moved`` and ``accepted``. In synthesis it reaches 115 flip-flops through
+at most three gates.
 
 Management
 ----------
 
 ``rtmr_axi_slave`` (``axi_clk``) registers every AXI input and output and
-handles one access at a time. ``rtmr_regs`` (``core_clk``) holds the lane
+handles one access at a time. It raises a ready from the registered valids
+and takes the access only on an edge at which the port's valids are high
+with that ready, so a ready raised under a manager that has dropped its
+valids (in an AXI reset) takes nothing. It raises no ready from the second
+stage of the core reset synchronizer until the core domain has left
+reset, because a ready raised on one ``axi_clk`` edge is taken on the next,
+two core cycles later. ``rtmr_regs`` (``core_clk``) holds the lane
 map, the counters and the error log. Because ``axi_clk`` is ``core_clk``
 divided by two and edge-aligned, a request from the slave is visible to
 the core domain for two core cycles. ``rtmr_regs`` follows the
@@ -359,18 +383,16 @@ the core domain for two core cycles. ``rtmr_regs`` follows the
 holds its response until the next ``axi_clk`` edge.
 
 The request toggle from ``rtmr_axi_slave`` (``axi_clk``) reaches
-``core_clk`` registers within one core period, and in release 1.1 its path
-through the register write decode to the error log was the worst setup
-path of the block (+1.5 to +3.8 ps at SS). In release 2.0 the slave decodes
-each access when it takes it and registers one-hot selects beside the
-address (``request_map_write``, ``request_events_write``,
-``request_log_status_write``, ``request_counter_write[15:0]`` and
-``request_log_pop``), so ``rtmr_regs`` only ANDs a select with the access
-strobe. The error log keeps its 16 entries in 17 slots, so a new entry is
-written into the free slot before the pop is decided, and only the
-pointers, the count and the overflow flag wait for the pop. The toggle now
-reaches 546 registers instead of 885, none of them log entries. AXI
-latency and responses are those of release 1.1.
+``core_clk`` registers within one core period. To keep that path short,
+the slave decodes each access when it takes it and registers one-hot
+selects beside the address (``request_map_write``,
+``request_events_write``, ``request_log_status_write``,
+``request_counter_write[15:0]`` and ``request_log_pop``), so ``rtmr_regs``
+only ANDs a select with the access strobe. The error log keeps its 16
+entries in 17 slots, so a new entry is written into the free slot before
+the pop is decided, and only the pointers, the count and the overflow flag
+wait for the pop. The toggle reaches 546 registers, none of them log
+entries.
 
 A lane map write of 3 is refused with SLVERR. It stores nothing and is no
 mode change. Release 1.0 refused it in the same way but answered OKAY.
@@ -408,9 +430,11 @@ What a reset of one domain alone does:
 
 * ``core_rst_n``: the whole core domain returns to its reset state. The
   lane map returns to 2+2, counters, events and the error log clear, every
-  lane drops lock and every ``tx_validN`` is low. The AXI slave holds
-  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, and
-  completes an access it had already accepted with SLVERR (read data 0).
+  lane drops lock and every ``tx_validN`` is low. A core reset also empties
+  every receive FIFO. The AXI slave holds ``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` low from the second synchronizer
+  stage until the core domain has left reset, and completes an access it
+  had already accepted with SLVERR (read data 0).
 * ``axi_rst_n``: the slave drops the access in progress without a
   response and returns to idle. The configuration, counters and log, which
   live in the core domain, are kept. No access reaches the core domain from
@@ -418,8 +442,9 @@ What a reset of one domain alone does:
 * ``rx_rst_nN``: both sides of the lane's receive FIFO are held in reset
   until both have left it, so that the pointers restart together. The lane
   drops lock and flushes, and the other lanes of its group send idle words
-  until the group realigns. The lane's lock lost event is set, and its
-  receive FIFO overflow event is not, however short the reset. The group's
+  until the group realigns. The lane's lock lost event is set if the lane
+  was locked, and its receive FIFO overflow event is not, however short the
+  reset. The group's
   realigned event is set when the group aligns again.
 
 The modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1 by
@@ -482,7 +507,7 @@ bench's workload run at the line rate:
 ==========================  ======================================  =====  ====  =========
 Unit, group                 Enable (ORed with ``rst``)              Gates  Bits  Duty
 ==========================  ======================================  =====  ====  =========
-Block align, input slots    FIFO pop into slot k, without ``rst``   3      288   14% each
+Block align, input slots    FIFO pop into slot k, without ``rst``   4      384   11% each
 Block align, apply stage    ``staged_valid``                        1      90    43%
 Block align, output word    ``apply_emit``                          1      69    54%
 Syndromes                   ``word_valid``                          1      128   54%
@@ -506,7 +531,7 @@ with their block numbers (576 bits, enable ``status_valid != 0`` or a
 pending access, 15%), the error log (323 bits, enable ``pending != 0``,
 1%) and the response registers (33 bits, enable a pending access, 2%). The
 receive FIFO keeps its eight entry gates per lane in ``rx_clkN``, enabled
-by the write of each entry. With them the block has 179 clock gates.
+by the write of each entry. With them the block has 183 clock gates.
 
 Blocks with errors
 ~~~~~~~~~~~~~~~~~~

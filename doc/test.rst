@@ -589,7 +589,7 @@ the drain. In the flattened design the instance names are escaped
 backslashes and spaces of its path and everything up to ``dut.``, and both
 builds give the same gate names. A run fails if no monitor is bound, if a
 gate matches no group of the table below, if a group does not have its
-number of gates (179 in all) or if a gate sees no clock edge. The rules
+number of gates (183 in all) or if a gate sees no clock edge. The rules
 are these:
 
 * In ``pipeline`` and ``clean``, no gate may be open in more cycles than
@@ -674,9 +674,13 @@ specification, section Block align. The reference model checks it in its
 self-test "receive FIFO gap while hunting" with a word-level model of block
 align. For a stream of 40 blocks with two idle words after every 13, it
 removes 1 to 16 words after word 1 to 11 of a block and locks on that
-block's START. All 176 cases give one to four spliced blocks, every one of
-them uncorrectable, followed by every later block of the stream in order,
-with at most six blocks lost. 55 cases find a true boundary across an idle
+block's START. All 176 cases give one to four spliced blocks, followed by
+every later block of the stream in order, with at most six blocks lost.
+Every spliced block of these cases fails decoding, and the self-test
+checks that of its own stream. That is a property of the stream's data,
+not a rule: the specification names two kinds of spliced block that can
+decode as correctable, and a case that loses only a block's last word
+gives one when byte 119 happens to match. 55 cases find a true boundary across an idle
 word and 121 drop lock on the fourth mismatch.
 
 In the ``lineerrors`` run the burst is placed so that block align is
@@ -710,12 +714,8 @@ Both entries are of kind 1 with consecutive block numbers, and
 ``UNCORR_BLK2`` reads 4, the two uncorrectable blocks of the traffic and the
 two spliced blocks. The run simulates 24 us, as before the change.
 
-The release 1.0 document said that this run spliced no block. That was
-true of the run when the text was written, but a later change of the run's
-timing (the slot 7 case) made the 0.6 ns burst splice two blocks, as the
-release 1.0 sign-off log of the run shows, and the document was not
-corrected then. The run fails if no block is spliced, so a change that
-moves the burst off the rule shows at once. Whether a START ends up behind the lost words
+The run fails if no block is spliced, so a change that moves the burst off
+the rule shows at once. Whether a START ends up behind the lost words
 depends on where the burst starts and on the phase of ``rx_clk2`` against
 ``core_clk``. In scratch runs, starts after words 9, 10 and 11 each spliced
 blocks at all 22 phases tried in a shortened run and at all four tried in

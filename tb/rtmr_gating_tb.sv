@@ -36,7 +36,7 @@ module rtmr_gating_tb;
   // and open cycles for each block with errors
   function automatic gate_class_t gate_table(int index);
     case (index)
-      0 : return '{"block_align.g_slot",       "block align slots",        12,  20,  0};
+      0 : return '{"block_align.g_slot",       "block align slots",        16,  17,  0};
       1 : return '{"block_align.apply_gate",   "block align apply",         4,  49,  0};
       2 : return '{"block_align.word_gate",    "block align word",          4,  60,  0};
       3 : return '{"accumulate_gate",          "syndromes",                 4,  60,  0};
@@ -736,17 +736,18 @@ module rtmr_gating_tb;
     t.plan_weight[PLAN_FILLER] = 3;
   endtask
 
+  // Bring 13 blocks and two idle words, the densest line the source may send, in 208 core cycles
   task automatic full_rate();
     for (int l = 0; l < 4; l++) begin
-      t.rx_base_period[l] = 1.2475;
+      t.rx_base_period[l] = 208.0 * t.core_period / 158.0;
       t.rx_ppm[l] = 0.0;
     end
     t.tx_word_period[0] = 0.0;
     t.tx_word_period[1] = 0.0;
     t.lane_skew[1] = 6.0;
     t.lane_skew[3] = 14.0;
-    t.source_run_max = 14;
-    t.source_idle_words = 1;
+    t.source_run_max = 13;
+    t.source_idle_words = 2;
   endtask
 
   // Runs
