@@ -54,6 +54,13 @@ release 1.1 with one fault that imitates a gating mistake, through a copy
 of the configuration that names the copy. The scripts were run on release
 1.0's build of the release 1.1 run.
 
+The block align and AXI reset bench cases (``rtmr_block_align_tb`` and
+``rtmr_axi_reset_tb``) were run on a copy of the RTL from before the mend
+of block align, the AXI slave and the core reset synchronizer, built with
+Verilator as the sign-off bench builds them. Each run stops at its first
+failure, and each took under 0.1 s. On the mended RTL all six runs pass,
+in under a second together.
+
 =================================  ========================================  ================================================
 Check                              Bad input                                 Result
 =================================  ========================================  ================================================
@@ -68,6 +75,26 @@ Bench runs ``banks`` (DR-15)       A clean interleave keeps its bank, so     FAI
 Bench runs ``mask`` (DR-16)        Banks written only for blocks with a      FAIL at both rates: the second clean block
                                    nonzero syndrome, mask not forced to      after an errored block
                                    zero
+Block align ``fullrate +idle=2``   RTL before the mend, whose block align    FAIL: "block align falls behind the line: 5
+                                   drops the idle words of a run one a       words wait in the receive FIFO at cycle 786,
+                                   cycle                                     limit 4, after 47 blocks"
+Block align ``fullrate +idle=3``   The same RTL, three idle words a run at   FAIL: "block align falls behind the line: 5
+                                   the same word rate                        words wait in the receive FIFO at cycle 837,
+                                                                             limit 4, after 50 blocks"
+AXI ``core_reset +access=read``    The same RTL, whose AXI slave holds its   FAIL: "s_axi_arready is high after core edge N+4
+                                   readies off from the last core reset      of a core reset (read of ID offered after core
+                                   stage only                                edge N+0, fall after an axi_clk edge)"
+AXI ``core_reset +access=write``   The same RTL                              FAIL: "s_axi_awready is high after core edge N+4
+                                                                             of a core reset (write of LANE_MAP offered after
+                                                                             core edge N+0, fall after an axi_clk edge)"
+AXI ``axi_reset +access=read``     The same RTL, whose AXI slave takes an    FAIL: "LOG_STATUS reads 00000002 after an AXI
+                                   access on a ready raised from its         reset, 00000003 before (read of LOG_POP offered
+                                   registered valids, whatever the valids    for 1 axi_clk edge, reset after the last)"
+                                   at the port
+AXI ``axi_reset +access=write``    The same RTL                              FAIL: "LANE_MAP reads 00000001 after an AXI
+                                                                             reset, 00000000 before (write of 1 to LANE_MAP
+                                                                             offered for 1 axi_clk edge, reset after the
+                                                                             last)"
 ``scripts/power_breakdown.py``     No ``TT.spef``; a non-numeric field in    "missing file", "cannot parse" (line 1000),
                                    ``instances.tsv``; +0.2 mW on one         "instances sum to 107.09 mW ... the tool's total
                                    instance; +0.2 mW in the session's        is 134.89 mW", "the OpenSTA session does not
@@ -81,6 +108,10 @@ Bench runs ``mask`` (DR-16)        Banks written only for blocks with a      FAI
 ``scripts/views_timing.py``        The release 1.1 ECO block against the     "the sign-off run judged another database",
                                    sign-off run of release 1.0; the ECO      exit 1 in 6 s; "5 differences over 2 ps
                                    block with no stated cause                without a stated cause", exit 1
+``scripts/clock_report.tcl``       The release 2.0 tree database with the    "core_clk to axi_clk offset at the pins 59.9 ps
+(pin offset)                       ``core_clk`` pin buffer moved 60 um into  (cap 2) OVER" at SS, 43.1 at TT, 33.8 at FF,
+                                   the die, placement parasitics             exit 1. The same database as built: 0.6, 0.4
+                                                                             and 0.3 ps
 =================================  ========================================  ================================================
 
 The floorplan and scan check was shown failing in `floorplan-check-r0`_.

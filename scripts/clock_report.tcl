@@ -221,6 +221,46 @@ foreach corner $corners {
     puts "$corner [check {spread of the tree means} $spread $balance_cap]"
 }
 
+# Compare the core_clk and axi_clk edges at the first cell behind each pin
+# The two edges are aligned at the chip, so any difference here comes from
+# the driving cell and the pin's load, and is timed as skew between them.
+set pin_offset_cap [setting PIN_OFFSET_CAP_PS 2]
+set pin_arrivals [dict create]
+foreach clock {core_clk axi_clk} {
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    set loads [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        puts "clock_report: $clock drives [llength $loads] cell pins, not one"
+        incr failures
+        continue
+    }
+    set vertex [lindex [[lindex $loads 0] vertices] 0]
+    set by_clock [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $by_clock $clock]} {
+        puts "clock_report: no arrival of $clock at [get_full_name [lindex $loads 0]]"
+        incr failures
+        continue
+    }
+    dict set pin_arrivals $clock [list [get_full_name [lindex $loads 0]] [dict get $by_clock $clock]]
+}
+if {[dict size $pin_arrivals] == 2} {
+    puts ""
+    puts [format "%-3s %-28s %9s %-28s %9s %9s" corner core_clk_load ps axi_clk_load ps offset]
+    foreach corner $corners {
+        lassign [dict get $pin_arrivals core_clk] core_pin core_times
+        lassign [dict get $pin_arrivals axi_clk] axi_pin axi_times
+        if {![dict exists $core_times $corner] || ![dict exists $axi_times $corner]} {
+            puts "clock_report: no pin arrival at $corner"
+            incr failures
+            continue
+        }
+        set core_ps [expr {[dict get $core_times $corner] * 1e12}]
+        set axi_ps [expr {[dict get $axi_times $corner] * 1e12}]
+        puts [format "%-3s %-28s %9.1f %-28s %9.1f %9.1f" $corner $core_pin $core_ps $axi_pin $axi_ps [expr {$core_ps - $axi_ps}]]
+        puts "    [check {core_clk to axi_clk offset at the pins} [expr {abs($core_ps - $axi_ps)}] $pin_offset_cap]"
+    }
+}
+
 if {$failures} {
     puts "clock_report: $failures figures over their caps or gates without a reading"
     exit 1

@@ -143,3 +143,15 @@ plusargs = ["+test=pipeline", "+test=backpressure", "+test=banks +rate=line", "+
 top = "rtmr_gating_tb"
 files = ["tb/rtmr_tb_model.sv", "tb/rtmr_tb_traffic.sv", "tb/rtmr_gating_tb.sv", "tb/rtmr_gating_checks.sv"]
 plusargs = ["+test=clean", "+test=clear"]
+
+# Block align bench: the densest full-rate line, 13 blocks and two idle words, and the same word rate with three
+[[extra_bench]]
+top = "rtmr_block_align_tb"
+files = ["tb/rtmr_tb_model.sv", "tb/rtmr_block_align_tb.sv"]
+plusargs = ["+test=fullrate +idle=2", "+test=fullrate +idle=3"]
+
+# AXI reset bench: accesses offered around a core reset, and accesses cut by an AXI reset before they take place
+[[extra_bench]]
+top = "rtmr_axi_reset_tb"
+files = ["tb/rtmr_tb_model.sv", "tb/rtmr_tb_traffic.sv", "tb/rtmr_axi_reset_tb.sv"]
+plusargs = ["+test=core_reset +access=read", "+test=core_reset +access=write", "+test=axi_reset +access=read", "+test=axi_reset +access=write"]
