@@ -55,7 +55,6 @@ latency:
 
 -include flow/flow.mk
 -include flow/backend.mk
--include eco/eco.mk
 
 # Routed block figures that the sign-off command does not measure
 block-figures: $(RTMR_OUT)/final.odb

@@ -6,6 +6,10 @@ set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # axi_clk, core_clk divided by two and timed with it
+# The chip delivers the two edges aligned at the pins. Both ports have the
+# driving cell below, and the clock tree step loads each pin with one buffer
+# of the same cell next to it, so the edges stay aligned at the pins at every
+# corner. Paths between the two clocks are timed both ways, setup and hold.
 create_clock -name axi_clk -period 1882.352 [get_ports axi_clk]
 set_clock_uncertainty -setup 56.48 [get_clocks axi_clk]
 set_clock_uncertainty -hold 8 [get_clocks axi_clk]

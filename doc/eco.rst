@@ -11,7 +11,12 @@ The block has no spare cells, so an ECO may use every metal layer. Ports,
 pins, pin order, outline, clock tree and the placement of every released
 cell stay as released.
 
-The targets are in ``eco/eco.mk``, which the top Makefile includes.
+The targets are in ``eco/eco.mk``. They are not part of the block's build
+or of CI, and you add them to a run of the top Makefile by hand, for
+example ``make -f Makefile -f eco/eco.mk eco-route``. They made release
+1.1 at commit ``f5f60ea``, where the top Makefile still included them, and
+release 2.0 is built without an ECO. The targets below are named without
+the ``-f`` options.
 
 Inputs
 ------

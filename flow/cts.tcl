@@ -629,6 +629,35 @@ if {$step eq "tree"} {
     estimate_parasitics -placement
     report_clocks built
 
+    # Load every clock pin alike
+    # The constraints drive each clock port through the same cell, so its
+    # delay follows the pin's load. A buffer of the delay chains' cell next
+    # to every clock pin, as the only load of the port, keeps core_clk and
+    # axi_clk edge-aligned at their pins at every corner.
+    set pin_buffer_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+    foreach clock $clocks {
+        set port [$block findBTerm $clock]
+        set port_net [$port getNet]
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set loads [$port_net getITerms]
+        if {[llength $loads] == 1} {
+            set load_inst [[lindex $loads 0] getInst]
+            lassign [$load_inst getLocation] load_x load_y
+            set distance [expr {(abs($load_x - $pin_x) + abs($load_y - $pin_y)) / double($dbu)}]
+            if {[$load_inst getMaster] eq $pin_buffer_master && $distance <= 5.0} {
+                continue
+            }
+        }
+        insert_buffer -net [get_nets [$port_net getName]] -buffer_cell [lindex [get_lib_cells $::env(CTS_DELAY_BUFFER)] 0] \
+            -buffer_name ${clock}_pin_buffer -net_name ${clock}_pin_net \
+            -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        puts "cts: $clock pin buffer added"
+    }
+    legalize
+    estimate_parasitics -placement
+
     # Balance the trees at their roots
     # Short trees get a chain of buffers between the port and the root
     # buffer, placed by the port. This keeps each receive tree inside its
