@@ -477,8 +477,12 @@ LVT buffers from BUFx4 to BUFx16f and clock wires estimated on M5, and
 hangs each such pin on a BUFx8 of its own, fed from the tree level that
 lands it about 10 ps ahead of the registers. In release 2.0 every
 register-file pin is behind its own gate, so none is taken off, and the
-gate balancing lands them about 10 ps ahead instead. Short trees then get
-a chain of BUFx2 cells at their port. The chains aim 28 ps below the core_clk estimate (``CTS_ROUTED_OFFSET_PS``),
+gate balancing lands them about 10 ps ahead instead. Every clock port then
+gets one BUFx2 next to its pin as its only load. The constraints drive each
+clock port through a BUFx2, whose delay follows the pin's load, so equal
+loads keep ``core_clk`` and ``axi_clk`` edge-aligned at their pins at every
+corner. ``make clock-report`` fails an offset over 2 ps between the two.
+Short trees then get a chain of BUFx2 cells at their port. The chains aim 28 ps below the core_clk estimate (``CTS_ROUTED_OFFSET_PS``),
 because routed and extracted wires take about 35 ps off the spread-out
 core_clk tree and about 7 ps off a chain. Clock gates are placed and
 balanced as described under Clock gates. The shift step repairs hold with
@@ -529,6 +533,11 @@ routed estimate. Detailed routing runs up to 64 iterations with eight
 threads. The ECO stage (``flow/eco.tcl``) extracts the routed wires, times
 both corners in each mode and, where a slack is negative, repairs,
 legalizes, removes the wires of every touched net and routes again. The
+routing runs in a session of its own on the saved repair. The detailed
+router keeps every other wire, and a kept pin whose access points move
+across a router tile edge can stop it with DRT-1231. The make recipe then
+adds that pin's cell to the cells whose nets are routed again and repeats
+the routing, up to four times. The
 finish stage places fillers of all three Vt flavours, writes the database
 and the DEF, and streams the GDS. KLayout's DEF reader drops the ends of a
 few router jogs with no end extension, so every wire rectangle of the

@@ -106,10 +106,24 @@ $(RTMR_OUT)/8_1_eco_shift.odb: $(STAMPS)/eco.sum
 	for mode in func shift; do \
 	  ECO_MODE=$$mode ECO_STEP=extract $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_$${mode}_extract.log 2>&1 \
 	    || { tail -30 $(LOGS)/eco_$${mode}_extract.log; exit 1; }; \
+	  rm -f $(BACKEND_SCRATCH)/eco_$${mode}_repaired.odb $(BACKEND_SCRATCH)/eco_$${mode}_reroute.txt $(LOGS)/eco_$${mode}_route*.log; \
 	  ECO_MODE=$$mode ECO_STEP=repair $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_$$mode.log 2>&1 \
 	    || { tail -30 $(LOGS)/eco_$$mode.log; exit 1; }; \
+	  [ -f $(BACKEND_SCRATCH)/eco_$${mode}_repaired.odb ] || continue; \
+	  routed=0; \
+	  for attempt in 1 2 3 4; do \
+	    if ECO_MODE=$$mode ECO_STEP=route $(BACKEND_RUN) $(BACKEND_DIR)/eco.tcl > $(LOGS)/eco_$${mode}_route.log 2>&1; then \
+	      routed=1; break; \
+	    fi; \
+	    cp $(LOGS)/eco_$${mode}_route.log $(LOGS)/eco_$${mode}_route_$$attempt.log; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco_$${mode}_route.log); \
+	    [ -n "$$pin" ] || { tail -30 $(LOGS)/eco_$${mode}_route.log; exit 1; }; \
+	    echo "eco: $$mode attempt $$attempt stopped, no access point on $$pin, its cell is rerouted"; \
+	    echo "$${pin%/*}" >> $(BACKEND_SCRATCH)/eco_$${mode}_reroute.txt; \
+	  done; \
+	  [ $$routed -eq 1 ] || { echo "eco: $$mode detailed route stopped on four pins"; exit 1; }; \
 	done
-	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log
+	@grep -h "^eco:" $(LOGS)/eco_func.log $(LOGS)/eco_shift.log $$(ls $(LOGS)/eco_*_route.log 2>/dev/null)
 	@# A database copied unchanged keeps the date of the routed one, which would rerun this stage
 	@touch $(RTMR_OUT)/8_1_eco_func.odb $@
 

@@ -21,6 +21,63 @@ switch $mode {
 }
 set output_file $out_dir/8_1_eco_$mode.odb
 set spef_file $scratch_dir/eco_$mode.spef
+set repaired_file $scratch_dir/eco_${mode}_repaired.odb
+set reroute_file $scratch_dir/eco_${mode}_reroute.txt
+
+# Route the repaired database in detail, in a session of its own
+# The make recipe repeats this step when the router stops on a pin without
+# an access point (DRT-1231), with that pin's cell added to reroute_file.
+if {$::env(ECO_STEP) eq "route"} {
+    read_db $repaired_file
+    set block [ord::get_db_block]
+    set start [clock seconds]
+
+    # Take the wires off every net of the listed cells
+    set rewired 0
+    if {[file exists $reroute_file]} {
+        set names [open $reroute_file]
+        foreach name [split [read $names] "\n"] {
+            set name [string trim $name]
+            if {$name eq ""} {
+                continue
+            }
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "eco: no cell $name to reroute"
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr rewired
+                }
+            }
+        }
+        close $names
+    }
+    puts "eco: $mode removed the wires of $rewired more nets on cells listed for rerouting"
+
+    detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 0
+    puts "eco: $mode detailed route took [expr {[clock seconds] - $start}] s"
+    set violations 0
+    if {[file exists $report_dir/eco_${mode}_drc.rpt]} {
+        set report [open $report_dir/eco_${mode}_drc.rpt]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type*" [string trim $line]]} {
+                incr violations
+            }
+        }
+        close $report
+    }
+    puts "eco: $mode $violations router violations"
+    if {$violations > 0} {
+        error "eco: $mode detailed route left $violations violations"
+    }
+    write_db $output_file
+    puts "eco: $mode wrote $output_file, to be timed on extracted wires by sign-off"
+    exit
+}
+
 read_db $input_file
 
 # Extract the routed wires in a session of their own
@@ -117,25 +174,13 @@ if {$failing} {
     }
     puts "eco: $mode [dict size $touched] nets touched, $rewired wires removed"
     global_route -end_incremental -congestion_report_file $report_dir/eco_${mode}_congestion.rpt
-
-    # Route the touched nets again
-    detailed_route -output_drc $report_dir/eco_${mode}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 0
-    puts "eco: $mode repair and routing took [expr {[clock seconds] - $start}] s"
-    set violations 0
-    if {[file exists $report_dir/eco_${mode}_drc.rpt]} {
-        set report [open $report_dir/eco_${mode}_drc.rpt]
-        foreach line [split [read $report] "\n"] {
-            if {[string match "violation type*" [string trim $line]]} {
-                incr violations
-            }
-        }
-        close $report
-    }
-    puts "eco: $mode $violations router violations"
+    puts "eco: $mode repair took [expr {[clock seconds] - $start}] s"
     report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_setup.rpt
     report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $report_dir/eco_${mode}_hold.rpt
-    write_db $output_file
-    puts "eco: $mode wrote $output_file, to be timed on extracted wires by sign-off"
+
+    # Leave the touched nets to the route step
+    write_db $repaired_file
+    puts "eco: $mode wrote $repaired_file for detailed routing"
 } else {
     puts "eco: $mode nothing to repair"
     file copy -force $input_file $output_file
