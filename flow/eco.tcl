@@ -94,9 +94,6 @@ if {$::env(ECO_STEP) eq "extract"} {
 source $flow_dir/libraries.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(CTS_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -115,6 +112,14 @@ proc report_slack {label} {
 foreach corner {slow fast} {
     read_spef -corner $corner $spef_file
 }
+
+# Read the constraints on the annotated wires
+# The port budgets pick their reference register from the clock arrivals
+# when the SDC is read, so without the wires they pick a register that is
+# not at the mean once the wires are in.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 report_slack routed
 
 # Decide whether anything needs repair
