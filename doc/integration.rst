@@ -21,47 +21,44 @@ six clock ports must be driven from the one test clock.
 
 The block's trees are built for an insertion delay of at most 350 ps. The
 PHY wrapper and the controller capture on trees of 350 ps at SS, and this
-block's registers sit at about 250 ps, so its port budgets on the east and
+block's registers sit at about 300 ps, so its port budgets on the east and
 north edges count from 100 ps after its own mean register arrival (output
 hold and input setup). The offset is kept at every corner, which is
 pessimistic at FF, where both trees are shorter. The receive inputs are
 captured on the falling edge of ``rx_clkN`` and are budgeted from the edge
 at the pin (875 ps setup, 120 ps hold), with no neighbour offset.
 
-These are the insertion delays and skews of the routed, extracted block, as
-``make clock-report`` gives them in the run signoff-third.
+These are the insertion delays and skews of the routed, extracted block of
+release 2.0, as ``make clock-report`` gives them in the run signoff-gated.
 
 ============  ======  =========  =============  ===========  ==================
 Clock         Corner  Mean (ps)  Earliest (ps)  Latest (ps)  Register skew (ps)
 ============  ======  =========  =============  ===========  ==================
-``core_clk``  SS      252.6      236.5          263.1        26.6
-``core_clk``  TT      189.6      177.1          199.8        22.7
-``core_clk``  FF      154.9      144.1          165.7        21.6
-``axi_clk``   SS      248.4      245.9          251.0        5.0
-``axi_clk``   TT      179.7      177.5          182.1        4.6
-``axi_clk``   FF      139.6      137.4          142.0        4.6
-``rx_clk0``   SS      252.7      240.5          271.3        30.8
-``rx_clk0``   TT      183.6      174.9          197.3        22.4
-``rx_clk0``   FF      144.7      137.9          157.5        19.6
-``rx_clk1``   SS      246.3      235.2          263.5        28.2
-``rx_clk1``   TT      179.0      171.2          189.8        18.6
-``rx_clk1``   FF      141.3      135.1          150.3        15.2
-``rx_clk2``   SS      247.4      222.5          258.9        36.4
-``rx_clk2``   TT      179.9      163.2          187.7        24.4
-``rx_clk2``   FF      141.7      129.6          147.2        17.5
-``rx_clk3``   SS      248.5      235.1          264.2        29.1
-``rx_clk3``   TT      180.5      171.8          190.0        18.2
-``rx_clk3``   FF      142.2      135.8          150.1        14.2
+``core_clk``  SS      297.7      274.8          333.9        59.1
+``core_clk``  TT      220.7      203.2          251.8        48.6
+``core_clk``  FF      178.5      161.3          207.2        45.9
+``axi_clk``   SS      285.0      281.7          288.7        7.0
+``axi_clk``   TT      206.3      203.5          209.4        5.9
+``axi_clk``   FF      160.5      158.0          163.4        5.4
+``rx_clk0``   SS      289.4      276.2          304.2        28.0
+``rx_clk0``   TT      209.4      200.7          215.9        15.2
+``rx_clk0``   FF      163.8      157.3          168.0        10.7
+``rx_clk1``   SS      287.9      275.1          303.2        28.1
+``rx_clk1``   TT      208.5      200.1          215.2        15.2
+``rx_clk1``   FF      163.3      156.9          168.3        11.3
+``rx_clk2``   SS      287.9      275.5          310.3        34.8
+``rx_clk2``   TT      209.1      201.1          222.9        21.8
+``rx_clk2``   FF      164.5      158.8          175.7        16.9
+``rx_clk3``   SS      287.0      275.6          305.9        30.3
+``rx_clk3``   TT      208.1      200.8          218.3        17.5
+``rx_clk3``   FF      163.2      158.0          171.0        13.0
 ============  ======  =========  =============  ===========  ==================
 
-The six tree means lie within 6.4 ps of each other at SS, 10.6 ps at TT and
-15.3 ps at FF. The ``core_clk`` figures are for its registers. With its
-register files counted, the sinks of ``core_clk`` spread over 35.9 ps at
-SS. On the release 1.1 ECO block (``make eco-clock-report`` at commit
-``f5f60ea``, run signoff-1.1) ``core_clk`` has a mean of 253.3 ps at SS,
-its latest register 264.3 ps and a register skew of 26.9 ps, the latest sink of all
-is 270.2 ps (``rx_clk0``), and the tree means lie within 8.5 ps at SS,
-12.0 ps at TT and 15.5 ps at FF.
+The six tree means lie within 12.7 ps of each other at SS, 14.5 ps at TT
+and 18.0 ps at FF. The ``core_clk`` figures are for its registers,
+behind their clock gates or not, and its register skew of 59.1 ps at SS is
+over the plan's 50 ps, inside the 80 ps limit (Catboat-RTMR physical
+design, section Clock trees).
 
 Note that ``axi_clk`` and each ``rx_clkN`` are delayed at their port by a
 chain of BUFx2 cells, so that all six trees land within 30 ps of each
@@ -72,38 +69,35 @@ Alignment of ``core_clk`` and ``axi_clk``
 
 The paths between ``axi_clk`` and ``core_clk`` lie inside the block, so no
 timing view carries them and your chip timing cannot check them. The block
-is signed off with a BUFx2 driving every input, the clock ports included.
-The ``core_clk`` pin loads its driver with 10.5 fF (the root buffer of a
-large tree) and the ``axi_clk`` pin with 0.9 fF (the first delay cell), so
-under those constraints the ``core_clk`` edge reaches its pin 29.7 ps
-after the ``axi_clk`` edge at SS, 21.5 ps at TT and 17.0 ps at FF, with
-slews at the pins of 70.7, 47.4 and 34.6 ps on ``core_clk`` and 10.5, 7.2
-and 5.4 ps on ``axi_clk``.
+is signed off with the two edges aligned at its pins, which is what the
+requirement gives: you deliver ``axi_clk`` as ``core_clk`` divided by two
+with its rising edges aligned to those of ``core_clk`` at the two pins,
+within the clocks' uncertainty (28.2 ps of setup and 8 ps of hold on
+``core_clk``). The block asks for no lag of one clock behind the other.
 
-Take the skew as the ``core_clk`` edge at its pin minus the ``axi_clk``
-edge at its pin, the earliest ``core_clk`` against the latest ``axi_clk``
-for the lower limit and the latest against the earliest for the upper
-limit. On the release 1.1 ECO block (release 1.1 run, measured with
-``make views-timing`` and one-corner sessions) the skew must lie within:
+The constraints drive both pins through a BUFx2, and the block loads each
+pin with one BUFx2 next to it, so the driver's delay is the same on both
+pins at every corner. ``make clock-report`` gives the two edges at those
+buffers and fails an offset over 2 ps.
+
+On the release 2.0 block (run signoff-gated, the worst endpoints of the
+sign-off run's timing tables) the paths between the two clocks keep this
+much margin. Taking the skew as the ``core_clk`` edge at its pin minus the
+``axi_clk`` edge at its pin, the block tolerates a skew within:
 
 ======  ==========  ==========
 Corner  Lower (ps)  Upper (ps)
 ======  ==========  ==========
-SS      +26.1       +144.3
-TT      -11.0       +83.4
-FF      -10.5       +43.6
+SS      -29.7       +79.8
+TT      -20.9       +49.0
+FF      -15.3       +26.2
 ======  ==========  ==========
 
-The SS lower limit is the setup of ``axi_slave.request_toggle`` into the
-error log in ``core_clk``, and the other lower limits are the hold of
-``regs.response_data`` into ``axi_slave.s_axi_rdata``. The upper limits
-are the hold of ``axi_slave.request_data`` into ``regs``. Release 1.1 thus
-needs ``core_clk`` to lag ``axi_clk`` by at least 26.1 ps at SS: two pins
-driven at the same instant leave that path 26.1 ps short, which is the
--26.0 ps that the views stage of release 1.1 reported. Each ps of
-``axi_clk`` slew costs about 0.3 ps of that margin. Release 2.0 takes the
-register write decode off that path (Catboat-RTMR specification, section
-Management), and its own limits replace these once its block is built.
+The lower limits are the hold of ``regs.response_data`` into
+``axi_slave.s_axi_rdata``, and the upper limits the hold of
+``axi_slave.request_counter_write`` into the counters of ``rtmr_regs``.
+The setup of ``axi_slave.request_toggle`` into ``rtmr_regs`` keeps 76.6 ps
+at SS. Every window holds 0, the aligned edges that the requirement gives.
 
 Resets
 ------

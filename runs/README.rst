@@ -50,6 +50,13 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `cts-gated`_              grt      -2.2      -10.3       +11.4     0                             Earlier gated netlist
 `tree-gates`_             cts      -18.9     -165.5      +12.0                                   core_clk 312.0 ps, skew 50.8 ps
 `tree-gates`_             grt      -1.5      -2.4        +12.0     0                             Padding taken off core_clk
+`defects-2.0`_            synth                                                      17,163      105,432 cells, 183 gates
+`defects-2.0`_            place    +1.4      0                                                   Mended RTL, 56.2% placed
+`signoff-gated`_          cts      -10.9     -376.8      +12.0                                   Pin buffers, core_clk 330.6 ps
+`signoff-gated`_          grt      -1.7      -2.5        +11.7     0
+`signoff-gated`_          route                                              0                   34 min
+`signoff-gated`_          signoff                                            0       20,012      FAIL: setup, ECO hold padding
+`signoff-gated`_          signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, 94.56 mW
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -85,3 +92,5 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _place-gated: place-gated.rst
 .. _cts-gated: cts-gated.rst
 .. _tree-gates: tree-gates.rst
+.. _defects-2.0: defects-2.0.rst
+.. _signoff-gated: signoff-gated.rst

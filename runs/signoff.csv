@@ -1,19 +1,19 @@
 name,figure,value
 rtmr,bench_lane_block_cycles,16
 rtmr,bench_line_block_cycles,28.71
-rtmr,cell_area_um2,18761.4
+rtmr,cell_area_um2,17751.1
 rtmr,core_area_um2,33884.4
 rtmr,die_area_um2,35527.8
-rtmr,excepted_endpoints,3612
+rtmr,excepted_endpoints,4764
 rtmr,exceptions,13
-rtmr,hold_slack_ns,0.004096
+rtmr,hold_slack_ns,0.002374
 rtmr,max_delays_ns,0.941
 rtmr,period_ns,0.941176
-rtmr,power_mw,134.886
-rtmr,setup_slack_ns,0.008573
-rtmr,synth_cells,119836
-rtmr,timed_endpoints,79624
-rtmr,wire_length_um,631006
+rtmr,power_mw,94.5596
+rtmr,setup_slack_ns,0.001614
+rtmr,synth_cells,105424
+rtmr,timed_endpoints,82054
+rtmr,wire_length_um,630074
 rtmr-eco,bench_lane_block_cycles,16
 rtmr-eco,bench_line_block_cycles,28.71
 rtmr-eco,cell_area_um2,18766.2

@@ -9,84 +9,84 @@ edge. An AXI4-Lite port carries the lane map, the error counters and the
 error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 (0.63 V, 100 C), with eight two-port 128x64 register files.
 
-![Routed block of release 1.0: four lane bands, lane 0 in the south, and the register file columns](doc/img/layout.png)
+![Routed block of release 2.0: four lane bands, lane 0 in the south, and the register file columns](doc/img/layout-2.0.png)
 
 ## Status
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
-| 2.0 | in progress on `main` | Clock gating for power, with release 1.1's register change in the RTL. Gated RTL through the function checks, placed in release 1.0's outline, clock trees built; routing and sign-off still to come, not signed off | `make signoff` |
+| 2.0 | `main` | Clock gating for power, with release 1.1's register change in the RTL. First full pass signed off: `SIGNOFF PASS rtmr: 28 passed` ([signoff-gated](runs/signoff-gated.rst)). RTL frozen from this pass. Not yet released: the clean-checkout release run is still to come | `make signoff` |
 | 1.1 | `f5f60ea` | ECO on the routed database of 1.0. **Not signed off**: `SIGNOFF OPEN rtmr-eco: 28 passed; open: equiv` (a `tool:` row) | `make signoff` at that commit |
 | 1.0 | `3396f35` | Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` | `make signoff` at that commit |
 
 Release 2.0 gates the core-domain registers of every lane in groups, each
-behind its own clock gate, and the clocks of the eight register files, to
-bring the workload power from 134.9 mW to 121 mW or less at TT, with every
-limit of release 1.0 held in the same outline. The register files draw
-75.0 mW of release 1.0's 134.9 mW, and the planned register groups alone
-were expected to save only 9.8 mW ([power-breakdown](runs/power-breakdown.rst)),
-so their clocks are gated too; the expected total is about 100 mW
-(Catboat-RTMR specification, section Power). `rtl/` and `tb/` now hold
-release 1.1's register change (the `EVENTS[13:12]` group realigned bits
-and SLVERR on a write of 3 to `LANE_MAP`). The RTL freeze of release 1.0 is lifted for this work.
+behind its own clock gate, and the clocks of the eight register files.
+The workload power at TT falls from 134.9 mW to 94.56 mW, below the
+121 mW goal ([power-breakdown](runs/power-breakdown.rst) for release 1.0,
+[signoff-gated](runs/signoff-gated.rst) for 2.0). Before layout, three
+RTL defects were mended: block align now keeps up with the densest legal
+line (13 blocks and two idle words in 208 core cycles), and the AXI slave
+takes no access in a core reset or across an AXI reset
+([defects-2.0](runs/defects-2.0.rst)). `core_clk` and `axi_clk` are
+signed off with their edges aligned at the pins, each pin loaded by one
+buffer next to it. The ECO scripts in `eco/` made release 1.1 at
+`f5f60ea` and are not part of this build or of CI (`doc/eco.rst`).
 `doc/releases.rst` holds the history and the full figures of releases 1.0
 and 1.1.
 
 ## Targets and results
 
-Release 1.0's and 1.1's figures come from the release run of release 1.1
-([release-1.1](runs/release-1.1.rst)), a clean-checkout `make signoff` that
-rebuilt release 1.0 figure for figure and made the ECO on it. Release
-2.0's come from its first synthesis and the function checks on its RTL
-([synth-gated](runs/synth-gated.rst)), with the mutant figure from the
-run after the gating bench's duty checks, from its placement
-([place-gated](runs/place-gated.rst)) and from the tree stage on that
-placement ([tree-gates](runs/tree-gates.rst)).
+Release 2.0's figures come from the first full pass on commit `fa27c95`
+([signoff-gated](runs/signoff-gated.rst)), a `make signoff` from an empty
+`build/` whose earlier stages ran at the commits before it with the same
+inputs. Release 1.0's and 1.1's come from the release run of release 1.1
+([release-1.1](runs/release-1.1.rst)).
 
 | Target | Limit | Release 2.0 | Release 1.1 (ECO block) | Release 1.0 |
 |---|---|---|---|---|
-| Setup, func and shift, SS, TT and FF | met | -1.5 ps at SS after global route (tree-gates) | +3.8 ps (func SS) | +8.6 ps (func SS) |
-| Hold, func and shift, SS, TT and FF | met | +12.0 ps at FF after global route, estimated (tree-gates) | +5.3 ps (shift FF) | +4.1 ps (shift FF) |
-| Workload power at TT | 121 mW or less from 2.0 on | not built (about 100 mW expected) | 134.9 mW | 134.9 mW |
-| Static IR drop | 2% per rail | not built | VDD 1.78%, VSS 1.90% | VDD 1.78%, VSS 1.90% |
-| Insertion delay | 350 ps or less | 340.5 ps latest sink, 312.0 ps core_clk mean at SS, estimated before routing (tree-gates) | 272.8 ps latest sink at SS | 271.3 ps latest sink at SS |
-| Skew within a domain | 80 ps or less | 50.8 ps core_clk, all sinks at SS, estimated (tree-gates) | 35.5 ps core_clk, all sinks at SS | 35.9 ps core_clk, all sinks at SS |
-| Hold-buffer area | 8% or less | 2.58% after the tree stage (tree-gates) | 3.55% | 3.55% |
-| SLVT share | 28% or less | 10.1% after the tree stage (tree-gates) | 9.07% | 9.07% |
-| Starting utilization, die outline | 54%, 35,528 um2 | 50.1% (pending), 35,528 um2 | 53.91%, frozen | 53.91%, 35,528 um2 |
-| Correction latency | 24 cycles or less | 20 cycles (RTL) | 20 cycles | 20 cycles |
-| Lane throughput, full rate | 16 cycles a block | 16 (RTL) | 16 | 16 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, one equivalent; control 20 of 20; by the design's own bench alone, which binds at a release, 86.7% and 90% (RTL) | 29 of 30 | 28 of 30 |
-| Coverage, lines and branches | 90% | 100%, 99.8% (RTL) | 100%, 100% | 100%, 99.8% |
-| Cells (synthesis), clock gates | about 50,000 (size check 150,000) | 103,715, 179 gates | 120,528, 32 gates | 119,844, 32 gates |
-| DRC, LVS | clean | not built | pass (DRC on 77 of 384 windows) | pass (DRC on 77 of 384 windows) |
+| Setup, func and shift, SS, TT and FF | met | +1.6 ps (func SS) | +3.8 ps (func SS) | +8.6 ps (func SS) |
+| Hold, func and shift, SS, TT and FF | met | +2.4 ps (func and shift FF) | +5.3 ps (shift FF) | +4.1 ps (shift FF) |
+| Workload power at TT | 121 mW or less from 2.0 on | 94.56 mW | 134.9 mW | 134.9 mW |
+| Static IR drop | 2% per rail | 1.34% worst rail | VDD 1.78%, VSS 1.90% | VDD 1.78%, VSS 1.90% |
+| Insertion delay | 350 ps or less | 333.9 ps latest sink, 297.7 ps core_clk mean at SS | 272.8 ps latest sink at SS | 271.3 ps latest sink at SS |
+| Skew within a domain | 80 ps or less | 59.1 ps core_clk registers at SS (plan 50 ps, pending) | 35.5 ps core_clk, all sinks at SS | 35.9 ps core_clk, all sinks at SS |
+| core_clk to axi_clk at the pins | aligned | 0.4 ps at SS, 0.3 at TT, 0.2 at FF | 29.7 ps at SS | not measured |
+| Hold-buffer area | 8% or less | 2.67% | 3.55% | 3.55% |
+| SLVT share | 28% or less | 9.68% | 9.07% | 9.07% |
+| Starting utilization, die outline | 54%, 35,528 um2 | 50.79% (pending), 35,528 um2 | 53.91%, frozen | 53.91%, 35,528 um2 |
+| Correction latency | 24 cycles or less | 20 cycles | 20 cycles | 20 cycles |
+| Lane throughput, full rate | 16 cycles a block | 16.00 on 13 blocks and two idle words | 16, on 14 blocks and one idle word | 16, on 14 blocks and one idle word |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, one equivalent; control 20 of 20; by the design's own bench alone 90% and 95% | 29 of 30 | 28 of 30 |
+| Coverage, lines and branches | 90% | 100%, 100% (99.4% of branches by the design's own bench alone) | 100%, 100% | 100%, 99.8% |
+| Cells (synthesis), clock gates | about 50,000 (size check 150,000) | 105,432, 183 gates | 120,528, 32 gates | 119,844, 32 gates |
+| DRC, LVS | clean | pass (DRC on 77 of 384 windows) | pass (DRC on 77 of 384 windows) | pass (DRC on 77 of 384 windows) |
 
 ## Open items
 
-- Release 2.0 is in progress: the gated RTL passes the bench, coverage,
-  mutants, crossings and the gate-level runs on its synthesized netlist,
-  and is placed with +13.7 ps of setup at SS (ideal clocks), and its
-  clock trees are built through the 179 gates; routing, the power figure
-  on the routed block, the views set beside sign-off and the full
-  sign-off run are still to come.
-- The clock trees through the gates miss the plan's figures at SS before
-  routing, after three attempts. The tree builder pads the ungated
-  registers to the deepest gated branch (the register block's counter
-  gate with 576 flip-flops, and the solver gates). As built, core_clk came
-  to 352.7 ps mean with 37.2 ps of skew and the tree means spread 35.3 ps
-  ([cts-gated](runs/cts-gated.rst)); without the builder's insertion
-  delays, 318.7 ps with 67.9 ps of skew; with the padding removed and the
-  registers aimed at the median gated branch, which the flow now does,
-  312.0 ps mean (latest sink 340.5 ps), 50.8 ps of skew and a 30.2 ps
-  spread ([tree-gates](runs/tree-gates.rst)), against 300, 50 and 30 ps.
-  Release 1.0's routed trees came out about 35 ps below the same estimate.
-  Setup after the tree stage's repair is -18.9 ps at SS on a `tx_ready3`
-  input path, whose capture clock arrives early, and -1.5 ps after global
-  route (-6.1 ps and -2.2 ps in the first attempt). Routing, extraction and the routed
-  clock report will give the figures that count.
-- Starting utilization is 50.1% against 54% (`signoff/pending`): release
-  2.0 keeps release 1.0's outline and pins, and the gated RTL is 7%
+- Release 2.0 is signed off on its first full pass but not released. The
+  release needs a clean-checkout `make signoff` of the release commit and
+  `signoff run signoff/rtmr.toml --release` on that build.
+- `make signoff` ends with 11 of its 14 project steps passed. Three fail:
+  `block-figures` on the starting utilization below; `hold-report`, which
+  in shift mode finds no constrained hold path into or out of the register
+  files, now that each sits behind its own clock gate (the cause was not
+  found; the sign-off command's slack check of both modes passes); and
+  `views-timing`, whose three differences on `tx_ready2` (10.1 ps at SS)
+  had no stated cause in the run. The cause, the driving cells that the
+  views' SDC leaves off `tx_ready2` and `core_clk`, is now stated, and the
+  step passes on the same build.
+- The `core_clk` register skew is 59.1 ps at SS against the plan's 50 ps,
+  inside the 80 ps limit, after three tree attempts (`signoff/pending`,
+  `register_skew`). The gated branches land later than the ungated
+  registers.
+- Starting utilization is 50.79% against 54% (`signoff/pending`): release
+  2.0 keeps release 1.0's outline and pins, and the gated RTL is 6%
   smaller, so 54% would need a smaller die that moves every pin.
+- The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
+  1.0. The tree step and the global route stage read the SDC before their
+  parasitic estimates, so their repairs pick the port budgets' reference
+  register without wires, as the ECO stage did before `fa27c95`; they
+  were not changed in this pass.
 - Release 1.1 is not signed off: the sign-off command's equivalence check
   leaves 21 CRC registers undecided under its fixed conflict limit, and the
   project's own proof (`eco/equiv_check.py` at `f5f60ea`) stands in for it
@@ -122,9 +122,7 @@ once the sign-off run has ended, `gate-report` (clock gates, gated share
 by domain, enable duty), `power-breakdown` and `views-timing` (the views'
 worst paths beside sign-off's). `make ci` runs the function checks and
 the flow through placement in two lanes side by side; the last CI run, of commit
-`f5f60ea`, took 1,754 s, and `.ci/run` on a clean clone of the gated
-commit `ac5399f` passed its 10 steps in 33.4 min with another flow run
-beside it.
+`8bee7f0`, took 1,850 s.
 
 ## Documents
 
