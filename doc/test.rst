@@ -666,6 +666,45 @@ Monitor not bound               All eight runs fail: "no clock gate monitor is
 The checks on the number of gates in a group, on a gate that sees no
 edge and on a gate outside the table were not seen to fail.
 
+Block align and AXI reset benches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more extra benches cover the block align and AXI slave rules of
+Catboat-RTMR specification, sections Block align and Management. Like the
+gating bench, only the coverage and mutant groups run them, and the
+mutants of ``rtmr`` cannot reach the unit bench. Each run takes under a
+second.
+
+==================================  ==============================================
+Run                                 What it drives and what must hold
+==================================  ==============================================
+``rtmr_block_align_tb``             ``rtmr_block_align`` alone, fed from a model
+``+test=fullrate +idle=2``          FIFO at 158 words in 208 core cycles, 30 runs of
+                                    13 blocks and two idle words after lock, some
+                                    idle words with up to three damaged symbols and
+                                    every 64th block ALIGN. Every emitted word and
+                                    its index and kind are checked, lock is never
+                                    lost, and at most four words ever wait
+``+test=fullrate +idle=3``          The same with three idle words a run at the
+                                    same word rate
+``rtmr_axi_reset_tb``               A read of ``ID`` or a write of 1 to
+``+test=core_reset +access=...``    ``LANE_MAP`` offered from 6 core cycles before
+                                    to 19 after a core reset falls, on or between
+                                    ``axi_clk`` edges. No ready is high from the
+                                    fourth core edge of the reset until four edges
+                                    after it ends, and exactly one transfer and one
+                                    response take place
+``+test=axi_reset +access=...``     With three log entries, a read of ``LOG_POP``
+                                    or a write of 1 or 2 to ``LANE_MAP`` offered
+                                    for one or two edges and then cut by an AXI
+                                    reset, with the valids dropped. Nothing takes
+                                    place: ``LOG_STATUS`` reads 3 and ``LANE_MAP``
+                                    keeps its value
+==================================  ==============================================
+
+All six runs fail on the RTL before the mends of release 2.0, with the
+lines given in run record checks-bad-inputs.
+
 Spliced blocks
 ~~~~~~~~~~~~~~
 
