@@ -789,6 +789,19 @@ seen at least two events.
 Due cycles. The log order case takes the latency from line to log as the
 same for every lane and does not measure it lane by lane.
 
+Random start states. Every bench starts from Verilator's zero state, and
+the mutant group from all ones. From some random states
+(``+verilator+rand+reset+2``) the assertions in ``rtmr_tx_gearbox`` and
+``rtmr_tx_port`` fail at the first edge, before the reset synchronizer has
+filled; the clock gating bench's ``clean`` run fails so from seeds 1, 4,
+6, 7, 8 and 11. The gate-level runs carry no assertions.
+
+Idle runs longer than two. Block align drops at most two idle words a
+cycle, so three idle words at a boundary take two cycles. The block align
+bench shows that this line, at the full-rate word rate, still keeps up
+(16.10 cycles a block); runs of four or more idle words were tried only
+in scratch runs.
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
