@@ -122,7 +122,8 @@ once the sign-off run has ended, `gate-report` (clock gates, gated share
 by domain, enable duty), `power-breakdown` and `views-timing` (the views'
 worst paths beside sign-off's). `make ci` runs the function checks and
 the flow through placement in two lanes side by side; the last CI run, of commit
-`8bee7f0`, took 1,850 s.
+`8bee7f0`, took 1,850 s, and `.ci/run` on a clean clone of `9bb01a6`
+passed its 10 steps in 12.0 min.
 
 ## Documents
 
