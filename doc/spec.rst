@@ -225,10 +225,11 @@ overflow in hunt and fills with idle words lies within two bytes per
 interleave of the all-zero block, so it is corrected and fails its CRC. A
 block that lost only its last word differs from the sent block in bytes
 119 to 127, and is corrected to that block when byte 119 happens to match,
-about one case in eight. The lane's group is in hunt, so a spliced block of
-kind START is dropped from the deskew buffer and never sent. A spliced
-block of kind ALIGN can align the group and is then sent, with inverted
-check symbols if it is uncorrectable.
+about one case in eight. While the lane's group hunts, a spliced block of
+kind START is dropped from the deskew buffer. A spliced block of kind
+ALIGN can align the group and is then sent, and so are the spliced blocks
+behind it in its lane, each with inverted check symbols if it is
+uncorrectable.
 
 Block align drops idle words at a boundary in the same cycles as it emits
 block words, two idle words in one cycle when both are staged, so that it
@@ -351,8 +352,9 @@ start word, and never inserts an idle word inside a block.
 buffer, so that ``tx_readyN``, which arrives late in the cycle, drives only
 register enables. The gearbox issues a word only against a free buffer
 entry (credit). With ``tx_readyN`` held high the path gives one word a
-cycle, except that blocks sent back to back leave at 12 words in 16
-cycles, because the deskew buffer is read one word a cycle.
+cycle, except that a block may wait until 16 cycles after the start of the
+block before it, because the deskew buffer is read one word a cycle;
+blocks sent back to back therefore leave at 12 words in 16 cycles.
 
 ``tx_readyN`` arrives 424 ps after the ``core_clk`` edge. To keep it off
 the queue's control, the port writes every arriving word into its
