@@ -123,10 +123,6 @@ suppress_message STA 1212
 foreach file $liberty_files {
     read_liberty $file
 }
-say "reading $sdc_file"
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
 
 # Extract the routed wires
 say "extracting parasitics"
@@ -136,6 +132,27 @@ set spef_file $out_dir/sessions/${mode}_$corner.spef
 write_spef $spef_file
 read_spef $spef_file
 file delete $spef_file
+
+# Read the constraints after the wires, since the port budgets take their
+# reference register from the clock arrivals when the SDC is read.
+say "reading $sdc_file"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
+# with scan_en held at the port every register behind a clock gate, the
+# register files included, would go untimed in shift mode. As in the flow's
+# shift constraints, scan_en is held at the scan flip-flops' SE pins only.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] \
+        -filter "direction == input && name == SE"]
+    if {[llength $scan_enables] == 0} {
+        give_up "no scan flip-flop SE pin to hold"
+    }
+    set_case_analysis 1 $scan_enables
+    say "scan_en held at [llength $scan_enables] scan flip-flop SE pins, clock gates free"
+}
 set worst [worst_slack -min]
 say [format "hold WNS %.2f ps" $worst]
 
