@@ -242,16 +242,13 @@ corners loaded the fast view takes the slow clock-to-output. The views'
 constraints leave ``set_driving_cell`` out, so every view assumes an ideal
 transition at the clock ports. ``write_timing_model`` would otherwise count
 the clock port's driving cell into every arc, and your chip timing would
-add its own clock tree's transition a second time. Hold inside the block
-under these constraints is +6.0 ps at FF, +10.5 ps at TT and +6.3 ps at SS in the
-functional mode (run signoff-third), and ``make hold-report`` finds at
-least +6.0 ps at FF and +8.9 ps at TT in both modes under them. On the
-release 1.1 block the views' sessions give hold of +6.9 ps at FF, +11.6 ps
-at TT and +7.6 ps at SS in the functional mode (run signoff-1.1). Their SS
-session also shows setup at -28.5 ps on one path inside the block, from
-``axi_slave.request_toggle`` to ``regs.log_uncorrectable[11]``, which the
-sign-off constraints, with the clock ports' driving cell, put at +1.5 ps.
-The path is internal, so no view carries it, but the block has that
-little setup margin at SS if its clock ports see a sharper edge than the
-sign-off constraints assume.
+add its own clock tree's transition a second time. On release 2.0 the
+views' sessions give hold of +27.4 ps at SS, +13.4 ps at TT and +2.4 ps at
+FF inside the block in the functional mode, equal to the sign-off
+constraints' at each corner, and setup of +11.7 ps at SS, where the
+sign-off constraints, with the driving cell at ``tx_ready2`` and the clock
+ports, give +1.6 ps (run release-2.0, ``make views-timing``). Under the
+views' constraints ``make hold-report`` finds at least +2.4 ps at FF and
++7.6 ps at TT in both modes. A chip that times the block flat with its
+own clock tree typically sees a few ps less hold than the block alone.
 

@@ -545,22 +545,25 @@ database that the stream lacks is added to it (``flow/wires.tcl``,
 ``flow/add_wires.py``).
 
 These are the figures of the routed block on extracted wires, from the
-clean build of the run signoff-third.
+release run of release 2.0 (run release-2.0), beside the clean build of
+release 1.0 (run signoff-third).
 
-====================================  ==============================
-Figure                                Value
-====================================  ==============================
-Setup WNS, func, SS                   +9.7 ps
-Hold WNS, func, FF                    +6.0 ps
-Hold WNS, shift, FF                   +6.0 ps
-core_clk insertion at SS (mean)       252.6 ps
-Spread of the six tree means, SS      6.4 ps
-Hold buffers                          9,137, 3.55% of cell area
-SLVT share                            9.07% of cells
-Port buffers                          1,021
-Utilization, routed                   62.0%
-Detailed route                        80 min, 0 violations
-====================================  ==============================
+====================================  ======================  ==================
+Figure                                Release 2.0             Release 1.0
+====================================  ======================  ==================
+Setup WNS, func, SS                   +1.6 ps                 +9.7 ps
+Hold WNS, func, FF                    +2.4 ps                 +6.0 ps
+Hold WNS, shift, FF                   +2.4 ps                 +6.0 ps
+core_clk insertion at SS (mean)       297.7 ps                252.6 ps
+core_clk register skew at SS          59.1 ps                 26.6 ps
+Spread of the six tree means, SS      12.7 ps                 6.4 ps
+Hold buffers                          6,512, 2.67% of area    9,137, 3.55%
+SLVT share                            9.68% of cells          9.07% of cells
+Utilization, routed                   59.0%                   62.0%
+Detailed route                        31 min, 0 violations    80 min, 0
+                                                              violations
+Timing ECO                            nothing to repair       nothing to repair
+====================================  ======================  ==================
 
 Release 1.1 ECO
 ---------------

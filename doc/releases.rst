@@ -11,6 +11,7 @@ Release  Commit       State
 1.0      ``3396f35``  Signed off: ``SIGNOFF PASS rtmr: 29 passed`` with ``--release``
 1.1      ``f5f60ea``  ECO on the routed database of 1.0, not signed off (equiv
                       undecided, a ``tool:`` row)
+2.0      ``2efc9d3``  Signed off: ``SIGNOFF PASS rtmr: 29 passed`` with ``--release``
 =======  ===========  ==============================================================
 
 At ``f5f60ea``, ``make signoff`` rebuilds release 1.0, signs it off, applies
@@ -92,10 +93,38 @@ file list only.
      - ``s_axi_wdata[13:12]``'s request registers behind ``axi_slave.s_axi_rdata[25]`` in the ``axi_clk`` chain 11 (73 to 75 flip-flops); ``EVENTS[13:12]`` behind a lane 3 correction register and the two group aligned registers behind two lane 2 encoder registers, in the ``core_clk`` chains 4 and 5 (1,301 to 1,303 and 1,302 to 1,304); ``make eco-scan-shift`` shifts every bit of all 16 chains
 
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``2efc9d3``. It gates the core-domain registers of
+every lane in groups, each group behind its own clock gate, and the clocks
+of the eight register files, with 183 clock gates in all (Catboat-RTMR
+physical design, section Clock gates). Release 1.1's register change is
+in the RTL. Three RTL defects were mended before layout: block align keeps
+up with the densest legal line (13 blocks and two idle words in 208 core
+cycles), and the AXI slave takes no access in a core reset or across an
+AXI reset (run record defects-2.0). ``core_clk`` and ``axi_clk`` are
+edge-aligned at their pins, each pin loaded by one buffer next to it. The
+outline, the pins and their order are those of release 1.0.
+
+A clean-checkout ``make signoff`` (a fresh clone with an empty ``build/``)
+built it to GDS and the views in 1 hour 17 minutes and ended in
+``SIGNOFF PASS rtmr: 27 passed`` (the lock not applicable in that folder),
+with 13 of the project's 14 steps passing; ``block-figures`` fails on the
+starting utilization, a pending row (run record release-2.0). Every
+database of that build equals the one of the first full pass (run record
+signoff-gated) bit for bit. On that build,
+``signoff run signoff/rtmr.toml --release``, which allows nothing open,
+counts the design's own bench runs alone for coverage and mutants and
+compares the figures with the record, ended in
+``SIGNOFF PASS rtmr: 29 passed`` (run record release-2.0). The RTL froze
+from the first full pass.
+
 Targets and results
 -------------------
 
-Release 1.0's figures come from the build that release 1.0 names: a fresh
+Release 2.0's figures come from its release run (run record
+release-2.0). Release 1.0's figures come from the build that release 1.0 names: a fresh
 clone with an empty ``build/``, built to GDS and the views on commit
 ``f77a1a9``, then moved to commit ``e953aea`` (which changes no flow input)
 for ``make signoff`` (run record rebuild-port-buffers,
@@ -110,66 +139,85 @@ passed there.
 
    * - Target
      - Limit
+     - Release 2.0
      - Release 1.0
      - Release 1.1 (ECO block, not signed off)
      - Source
    * - Setup, func and shift, SS, TT and FF, extracted
      - met
+     - func +1.6 ps at SS
      - func +8.6 ps at SS (clean builds give +8.6 or +6.0 ps by host, see below)
      - func +3.8 ps at SS
      - sign-off slack
    * - Hold, func and shift, SS, TT and FF, extracted
      - met
+     - func and shift +2.4 ps at FF, +13.4 ps at TT
      - func +6.0 ps at FF, +13.9 ps at TT; shift +4.1 ps at FF
      - func +7.0 ps at FF, +15.3 ps at TT; shift +5.3 ps at FF
      - sign-off slack
    * - Hold inside the block under the views' constraints
      - no miss at any corner
+     - at least +2.4 ps at FF and +7.6 ps at TT, both modes
      - at least +6.0 ps at FF, +8.9 ps at TT, both modes
      - at least +5.5 ps at FF (``s_axi_wdata[12]`` into its new request register), +8.0 ps at TT, both modes
      - ``make hold-report``, ``make eco-hold-report``
    * - Insertion delay, every clock
      - 350 ps or less
+     - 297.7 ps core_clk mean, 333.9 ps latest sink (core_clk), at SS
      - 252.6 ps core_clk mean, 271.3 ps latest sink (rx_clk0), at SS
      - 253.1 ps core_clk mean, 272.8 ps latest sink (rx_clk0), at SS
      - ``make clock-report``, ``make eco-clock-report``
    * - Skew within a domain
      - 80 ps or less
+     - core_clk registers 59.1 ps, all sinks 59.1 ps at SS (plan 50 ps, pending); rx_clk1 28.1 ps
      - core_clk registers 26.6 ps, all sinks 35.9 ps at SS; rx_clk2 36.4 ps
      - core_clk registers 26.5 ps, all sinks 35.5 ps at SS; rx_clk2 36.2 ps
      - same
    * - Trees balanced to a common insertion
      - within 30 ps
+     - 12.7 ps at SS, 14.5 ps at TT, 18.0 ps at FF
      - 6.4 ps at SS, 10.6 ps at TT, 15.3 ps at FF
      - 6.8 ps at SS, 11.0 ps at TT, 15.2 ps at FF
      - same
    * - Hold-buffer area
      - 8% of standard-cell area or less
+     - 2.67% (6,512 buffers, 474.7 um2)
      - 3.55% (9,137 buffers, 666.1 um2)
      - 3.55% (9,137 buffers, 666.1 um2)
      - ``make block-figures``, ``make eco-block-figures``
    * - SLVT share
      - 28% of cells or less
+     - 9.68%
      - 9.07%
      - 9.07%
      - same
    * - Starting utilization
      - 54%
+     - 50.79% (59.0% routed), pending
      - 53.91% (62.0% routed)
      - 53.91% (62.02% routed)
      - same
    * - Die outline
      - 35,528 um2 or less
+     - 35,528 um2, release 1.0's outline and pins
      - 35,528 um2 (230.85 x 153.90 um, 1.5 : 1)
      - unchanged (frozen)
      - sign-off goals, frozen
    * - Port buffers
      - one at every port that switches
+     - at every port that switches (sign-off electrical)
      - 1,021 buffers, each within 3.9 um of its pin after placement
      - 1,023: two more for ``s_axi_wdata[13:12]``, 2.2 um from their pins
      - sign-off electrical
+   * - Workload power at TT
+     - 121 mW or less from 2.0 on
+     - 94.56 mW (clock gating)
+     - 134.9 mW
+     - 134.9 mW
+     - sign-off power, goals
    * - Static IR drop
      - 2% per rail
+     - VDD 1.27%, VSS 1.34%, at 94.56 mW (TT, workload run)
      - VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run)
      - VDD 1.78%, VSS 1.90%, at 134.9 mW (TT, workload run)
      - sign-off ir, power
@@ -177,29 +225,35 @@ passed there.
      - 24 cycles or less
      - 20 cycles
      - 20 cycles
+     - 20 cycles
      - ``make latency``
    * - Lane throughput, full rate
      - 16 cycles a block or less
+     - 16, on 13 blocks and two idle words
      - 16
      - 16
      - sign-off goals, bench run ``fullrate``
    * - Bench runs
      - all pass
+     - 12 of 12, also on the synthesized and final netlists (24 of 24)
      - 9 of 9, also on the synthesized and final netlists (18 of 18)
      - 12 of 12 on the patched copy, also on its synthesized and final netlists (24 of 24)
      - sign-off bench, gatesim
    * - Mutants caught
      - 85% of all, 70% in control
+     - 27 of 30 (90%) by the design's own runs, one proved equivalent, control 19 of 20 (95%); 30 of 30 and 20 of 20 with the block align and AXI reset benches
      - 28 of 30 (93%), 20 of 20
      - 29 of 30 (97%) with the counter bench, one proved equivalent; 28 of 30 (93%) by the design's own runs (signoff-1.1); control 20 of 20
      - sign-off mutants
    * - Coverage
      - 90% of lines and branches
+     - 100% of lines (1,127), 99.4% of branches (494 of 497) by the design's own runs; 100% of both with the block align and AXI reset benches
      - 100% of lines, 99.8% of branches
      - 100% of lines (1,091), 100% of branches (505)
      - sign-off coverage
    * - Cells
      - about 50,000 (size check: 150,000)
+     - 105,432 synthesized, 115,431 routed without fill
      - 119,844 synthesized, 131,830 routed without fill
      - 120,528 synthesized from the patched RTL, 131,866 routed without fill
      - sign-off size, ``make unit-cells``
@@ -207,9 +261,11 @@ passed there.
      - signals M1 to M7, power M8 and M9
      - as required
      - as required
+     - as required
      - sign-off routing
    * - Global route overflow, router violations
      - none
+     - 0 and 0, detailed route in 31 minutes
      - 0 and 0, detailed route in 80 minutes
      - 0 router violations, ECO detailed route in 77 minutes (4,591 s)
      - run record release-1.1
@@ -217,28 +273,32 @@ passed there.
      - no class beyond a stock block's
      - passes on 77 of 384 windows
      - passes on 77 of 384 windows
+     - passes on 77 of 384 windows
      - sign-off drc
    * - LVS of the GDS
      - clean
+     - passes (metal traced to pins)
      - passes (metal traced to pins; the kit has no LVS deck)
      - passes (metal traced to pins)
      - sign-off lvs
    * - Scan shift, 16 chains
      - every bit
+     - 19,858 flip-flops, every bit right
      - 19,326 flip-flops, every bit right
      - 19,332 flip-flops, every bit right
      - ``make scan-shift``, ``make eco-scan-shift``
    * - Control outputs after reset, four-state
      - none unknown
      - 0 of 504 samples, on synth.v and final.odb
+     - 0 of 504 samples, on synth.v and final.odb
      - 0 of 504 samples, on the ECO's synth.v and final.odb
      - ``make reset-xcheck``, ``make eco-reset-xcheck``
 
 
-Slack by mode and corner on the two blocks, worst of all path groups from
-the sign-off command's figures, both from the release run
-(run record release-1.1), whose release 1.0 rebuild sits under
-the ECO:
+Slack by mode and corner, worst of all path groups from the sign-off
+command's figures: release 2.0 from its release run (run record
+release-2.0), releases 1.0 and 1.1 from the release run of 1.1 (run record
+release-1.1), whose release 1.0 rebuild sits under the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -246,66 +306,79 @@ the ECO:
    * - Check
      - Mode
      - Corner
+     - Release 2.0
      - Release 1.0, rebuilt
      - Release 1.1 (ECO)
    * - Setup
      - func
      - SS
+     - +1.6 ps
      - +8.6 ps
      - +3.8 ps
    * - Setup
      - func
      - TT
+     - +114.1 ps
      - +127.0 ps
      - +124.6 ps
    * - Setup
      - func
      - FF
+     - +172.2 ps
      - +191.8 ps
      - +191.5 ps
    * - Setup
      - shift
      - SS
+     - +3,444.4 ps
      - +3,458.5 ps
      - +3,454.3 ps
    * - Setup
      - shift
      - TT
+     - +3,508.1 ps
      - +3,522.7 ps
      - +3,518.1 ps
    * - Setup
      - shift
      - FF
+     - +3,546.0 ps
      - +3,560.6 ps
      - +3,557.7 ps
    * - Hold
      - func
      - SS
+     - +27.4 ps
      - +24.6 ps
      - +24.9 ps
    * - Hold
      - func
      - TT
+     - +13.4 ps
      - +13.9 ps
      - +15.3 ps
    * - Hold
      - func
      - FF
+     - +2.4 ps
      - +6.0 ps
      - +7.0 ps
    * - Hold
      - shift
      - SS
+     - +25.3 ps
      - +24.6 ps
      - +24.9 ps
    * - Hold
      - shift
      - TT
+     - +13.4 ps
      - +13.9 ps
      - +14.6 ps
    * - Hold
      - shift
      - FF
+     - +2.4 ps
      - +4.1 ps
      - +5.3 ps
 
@@ -475,6 +548,55 @@ the ECO 1 hour 34 minutes from the cone copy to its GDS beside the
 release 1.0 sign-off run, the ECO's views 19 minutes, and its sign-off
 run 78 minutes with the project's steps beside it
 (run record release-1.1).
+
+The release run of release 2.0, ``make signoff`` from a clean checkout,
+took 1 hour 57 minutes on 15 cores: 1 hour 17 minutes to GDS and the views
+(31 minutes of detailed routing), the sign-off run 33 minutes with the
+project's steps beside it, and the steps that read its results 7 minutes.
+``signoff run --release`` on that build took 29 minutes at 14 jobs (run record
+release-2.0).
+
+Open items of release 2.0
+-------------------------
+
+``signoff/pending`` holds two rows, both the project's own figures:
+
+- **Starting utilization** 50.79% against 54% (``starting_utilization``).
+  Release 2.0 keeps release 1.0's outline of 230.85 x 153.90 um, sized at
+  54% from release 1.0's first synthesis, so that every pin stays where the
+  integration expects it. The gated RTL synthesizes to 6% less area
+  (17,163 against 18,222 um2, mostly the gearbox's queue), and 54% in that
+  outline would need logic added to reach a size.
+- **Register skew of core_clk** 59.1 ps at SS against the plan's 50 ps,
+  inside the 80 ps cap (``register_skew``). Three tree attempts (run records
+  cts-gated, tree-gates, signoff-gated) reached 50.8 ps before routing at
+  best. The gated branches, the register block's counter gate with 576
+  flip-flops and the solver gates, land later than the ungated registers,
+  and the tree builder balances them only in steps of a root buffer's
+  delay.
+
+Other items open at release 2.0, none a failure of a check:
+
+- The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
+  1.0, and setup at SS has 1.6 ps. The tree and global route stages read
+  the SDC before their parasitic estimates, so their repairs take the port
+  budgets' reference register from clock arrivals without wires, as the
+  ECO stage did before it was changed; they were not changed for this
+  release.
+- The helper benches of block align and of the AXI reset count in the
+  coverage and mutant groups only and not at a release (Catboat-RTMR
+  verification). The figures that count at the release are the design's
+  own runs'.
+- From some random start states the assertions in ``rtmr_tx_gearbox`` and
+  ``rtmr_tx_port`` fail at the first edge, before the reset synchronizer
+  has filled; every bench starts from the zero state. The locked traffic
+  package's CRC damage sometimes leaves a block's CRC intact, so a run may
+  count fewer CRC errors than it planned (Catboat-RTMR verification,
+  section Rules that the benches do not reach).
+- DRC ran on 77 of 384 of the die's windows, as the sign-off command
+  samples them. The other windows were not checked.
+- The register files' figures (power, IR drop and their pin timing) rest on
+  a typical-only model, and are estimates.
 
 Open items of releases 1.0 and 1.1
 ----------------------------------

@@ -57,6 +57,8 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `signoff-gated`_          route                                              0                   34 min
 `signoff-gated`_          signoff                                            0       20,012      FAIL: setup, ECO hold padding
 `signoff-gated`_          signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, 94.56 mW
+`release-2.0`_            signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, clean build
+`release-2.0`_            release  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, record compared
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -94,3 +96,4 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _tree-gates: tree-gates.rst
 .. _defects-2.0: defects-2.0.rst
 .. _signoff-gated: signoff-gated.rst
+.. _release-2.0: release-2.0.rst

@@ -15,7 +15,7 @@ error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
-| 2.0 | `main` | Clock gating for power, with release 1.1's register change in the RTL. First full pass signed off: `SIGNOFF PASS rtmr: 28 passed` ([signoff-gated](runs/signoff-gated.rst)). RTL frozen from this pass. Not yet released: the clean-checkout release run is still to come | `make signoff` |
+| 2.0 | `2efc9d3` | Clock gating for power, with release 1.1's register change in the RTL. Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` ([release-2.0](runs/release-2.0.rst)) | `make signoff` at that commit |
 | 1.1 | `f5f60ea` | ECO on the routed database of 1.0. **Not signed off**: `SIGNOFF OPEN rtmr-eco: 28 passed; open: equiv` (a `tool:` row) | `make signoff` at that commit |
 | 1.0 | `3396f35` | Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` | `make signoff` at that commit |
 
@@ -23,7 +23,7 @@ Release 2.0 gates the core-domain registers of every lane in groups, each
 behind its own clock gate, and the clocks of the eight register files.
 The workload power at TT falls from 134.9 mW to 94.56 mW, below the
 121 mW goal ([power-breakdown](runs/power-breakdown.rst) for release 1.0,
-[signoff-gated](runs/signoff-gated.rst) for 2.0). Before layout, three
+[release-2.0](runs/release-2.0.rst) for 2.0). Before layout, three
 RTL defects were mended: block align now keeps up with the densest legal
 line (13 blocks and two idle words in 208 core cycles), and the AXI slave
 takes no access in a core reset or across an AXI reset
@@ -31,15 +31,15 @@ takes no access in a core reset or across an AXI reset
 signed off with their edges aligned at the pins, each pin loaded by one
 buffer next to it. The ECO scripts in `eco/` made release 1.1 at
 `f5f60ea` and are not part of this build or of CI (`doc/eco.rst`).
-`doc/releases.rst` holds the history and the full figures of releases 1.0
-and 1.1.
+`doc/releases.rst` holds the history and the full figures of releases 1.0,
+1.1 and 2.0.
 
 ## Targets and results
 
-Release 2.0's figures come from the first full pass on commit `fa27c95`
-([signoff-gated](runs/signoff-gated.rst)), a `make signoff` from an empty
-`build/` whose earlier stages ran at the commits before it with the same
-inputs. Release 1.0's and 1.1's come from the release run of release 1.1
+Release 2.0's figures come from its release run
+([release-2.0](runs/release-2.0.rst)): a clean-checkout `make signoff`,
+then `signoff run signoff/rtmr.toml --release` on that build. Release
+1.0's and 1.1's come from the release run of release 1.1
 ([release-1.1](runs/release-1.1.rst)).
 
 | Target | Limit | Release 2.0 | Release 1.1 (ECO block) | Release 1.0 |
@@ -63,39 +63,36 @@ inputs. Release 1.0's and 1.1's come from the release run of release 1.1
 
 ## Open items
 
-- Release 2.0 is signed off on its first full pass but not released. The
-  release needs a clean-checkout `make signoff` of the release commit and
-  `signoff run signoff/rtmr.toml --release` on that build.
-- `make signoff` ends with 11 of its 14 project steps passed. Three fail:
-  `block-figures` on the starting utilization below; `hold-report`, which
-  in shift mode finds no constrained hold path into or out of the register
-  files, now that each sits behind its own clock gate (the cause was not
-  found; the sign-off command's slack check of both modes passes); and
-  `views-timing`, whose three differences on `tx_ready2` (10.1 ps at SS)
-  had no stated cause in the run. The cause, the driving cells that the
-  views' SDC leaves off `tx_ready2` and `core_clk`, is now stated, and the
-  step passes on the same build.
+- `make signoff` ends with 13 of its 14 project steps passed in the
+  release run; `block-figures` fails on the starting utilization below.
+- Starting utilization is 50.79% against 54% (`signoff/pending`,
+  `starting_utilization`): release 2.0 keeps release 1.0's outline and
+  pins, and the gated RTL is 6% smaller, so 54% would need a smaller die
+  that moves every pin.
 - The `core_clk` register skew is 59.1 ps at SS against the plan's 50 ps,
   inside the 80 ps limit, after three tree attempts (`signoff/pending`,
   `register_skew`). The gated branches land later than the ungated
   registers.
-- Starting utilization is 50.79% against 54% (`signoff/pending`): release
-  2.0 keeps release 1.0's outline and pins, and the gated RTL is 6%
-  smaller, so 54% would need a smaller die that moves every pin.
 - The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
-  1.0. The tree step and the global route stage read the SDC before their
-  parasitic estimates, so their repairs pick the port budgets' reference
-  register without wires, as the ECO stage did before `fa27c95`; they
-  were not changed in this pass.
+  1.0, and setup at SS keeps 1.6 ps. The tree step and the global route
+  stage read the SDC before their parasitic estimates, so their repairs
+  pick the port budgets' reference register without wires, as the ECO
+  stage did before `fa27c95`; they were not changed for release 2.0.
 - Release 1.1 is not signed off: the sign-off command's equivalence check
   leaves 21 CRC registers undecided under its fixed conflict limit, and the
   project's own proof (`eco/equiv_check.py` at `f5f60ea`) stands in for it
-  (`doc/releases.rst`, Open items of releases 1.0 and 1.1).
+  (`doc/releases.rst`, Open items of releases 1.0 and 1.1). The row was not
+  tried again with this version of the command: that needs a rebuild of
+  release 1.0 and its ECO at `f5f60ea`, about six hours.
 - DRC runs on 77 of 384 windows of the die, as the sign-off command
   samples them. The other windows are not checked.
 - The register files' figures (power, IR drop, pin timing) rest on a
   typical-only model and are estimates. Its Liberty charges 1.345 pJ on
   every clock edge, and the sign-off command adds 3.5 mW for each file.
+- The bench weaknesses in `doc/test.rst` (Rules that the benches do not
+  reach) stand: among them, assertions in `rtmr_tx_gearbox` and
+  `rtmr_tx_port` that fail from some random start states before reset
+  fills, and blocks planned with a bad CRC that sometimes leave intact.
 
 ## Using the project
 
@@ -122,8 +119,7 @@ once the sign-off run has ended, `gate-report` (clock gates, gated share
 by domain, enable duty), `power-breakdown` and `views-timing` (the views'
 worst paths beside sign-off's). `make ci` runs the function checks and
 the flow through placement in two lanes side by side; the last CI run, of commit
-`8bee7f0`, took 1,850 s, and `.ci/run` on a clean clone of `9bb01a6`
-passed its 10 steps in 12.0 min.
+`a2e92be`, passed in 725 s.
 
 ## Documents
 
@@ -136,6 +132,6 @@ passed its 10 steps in 12.0 min.
 - `doc/integration.rst`: what the surrounding chip must provide, and the hand-off views.
 - `doc/test.rst`: the bench cases and the project's own checks.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/releases.rst`: releases 1.0 and 1.1, their figures and build times.
+- `doc/releases.rst`: releases 1.0, 1.1 and 2.0, their figures and build times.
 - `doc/eco.rst`: how to make a functional ECO on a released build.
 - `runs/`: a record of each run that a figure comes from.
