@@ -578,11 +578,15 @@ Open items of release 2.0
 Other items open at release 2.0, none a failure of a check:
 
 - The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
-  1.0, and setup at SS has 1.6 ps. The tree and global route stages read
-  the SDC before their parasitic estimates, so their repairs take the port
-  budgets' reference register from clock arrivals without wires, as the
-  ECO stage did before it was changed; they were not changed for this
-  release.
+  1.0, and setup at SS keeps 1.6 ps. The worst hold path is inside lane 0's
+  encoder (``rs_encode.out_align`` to the SI pin of ``remainder[119]``).
+  On its estimate global route left every hold path at FF at +11.7 ps or
+  more, so the extracted wires took at least 9.3 ps from this one; the ECO
+  stage repairs only a negative slack, so it kept the 2.4 ps. Separately, the
+  tree step and the global route stage read the SDC before their parasitic
+  estimates, so their repairs pick the port budgets' reference register
+  without wires, as the ECO stage did before ``fa27c95``; that touches port
+  paths only. Neither was changed for release 2.0.
 - The helper benches of block align and of the AXI reset count in the
   coverage and mutant groups only and not at a release (Catboat-RTMR
   verification). The figures that count at the release are the design's

@@ -74,10 +74,15 @@ then `signoff run signoff/rtmr.toml --release` on that build. Release
   `register_skew`). The gated branches land later than the ungated
   registers.
 - The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
-  1.0, and setup at SS keeps 1.6 ps. The tree step and the global route
-  stage read the SDC before their parasitic estimates, so their repairs
-  pick the port budgets' reference register without wires, as the ECO
-  stage did before `fa27c95`; they were not changed for release 2.0.
+  1.0, and setup at SS keeps 1.6 ps. The worst hold path is inside lane 0's
+  encoder (`rs_encode.out_align` to the SI pin of `remainder[119]`).
+  On its estimate global route left every hold path at FF at +11.7 ps or
+  more, so the extracted wires took at least 9.3 ps from this one; the ECO
+  stage repairs only a negative slack, so it kept the 2.4 ps. Separately, the
+  tree step and the global route stage read the SDC before their parasitic
+  estimates, so their repairs pick the port budgets' reference register
+  without wires, as the ECO stage did before `fa27c95`; that touches port
+  paths only. Neither was changed for release 2.0.
 - Release 1.1 is not signed off: the sign-off command's equivalence check
   leaves 21 CRC registers undecided under its fixed conflict limit, and the
   project's own proof (`eco/equiv_check.py` at `f5f60ea`) stands in for it
