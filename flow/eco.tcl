@@ -124,13 +124,15 @@ report_slack routed
 
 # Decide whether anything needs repair
 # The margins stay those of the earlier stages, so that the ECO does not
-# chase slack that sign-off would not ask for.
+# chase slack that sign-off would not ask for. Hold is repaired when its
+# worst slack falls under ECO_HOLD_FLOOR_PS (0 by default: only a miss).
+set hold_floor $::env(ECO_HOLD_FLOOR_PS)
 set failing 0
 foreach corner {slow fast} {
     if {$mode eq "func" && [worst_slack -max -corner $corner] < 0} {
         set failing 1
     }
-    if {[worst_slack -min -corner $corner] < 0} {
+    if {[worst_slack -min -corner $corner] < $hold_floor} {
         set failing 1
     }
 }

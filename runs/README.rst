@@ -59,6 +59,7 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `signoff-gated`_          signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, 94.56 mW
 `release-2.0`_            signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, clean build
 `release-2.0`_            release  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, record compared
+`eco-hold-floor`_         eco                            +2.4                0                   Hold floor 6 ps, worst path unmoved
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -97,3 +98,4 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _defects-2.0: defects-2.0.rst
 .. _signoff-gated: signoff-gated.rst
 .. _release-2.0: release-2.0.rst
+.. _eco-hold-floor: eco-hold-floor.rst
