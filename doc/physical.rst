@@ -531,7 +531,8 @@ Global routing uses M2 to M7 for signals and M5 to M7 for clocks, with
 every layer's capacity reduced by 25%, and repairs setup and hold on the
 routed estimate. Detailed routing runs up to 64 iterations with eight
 threads. The ECO stage (``flow/eco.tcl``) extracts the routed wires, times
-both corners in each mode and, where a slack is negative, repairs,
+both corners in each mode and, where a slack is negative or the worst
+hold slack is under ``ECO_HOLD_FLOOR_PS`` (0 ps by default), repairs,
 legalizes, removes the wires of every touched net and routes again. The
 routing runs in a session of its own on the saved repair. The detailed
 router keeps every other wire, and a kept pin whose access points move

@@ -78,7 +78,10 @@ then `signoff run signoff/rtmr.toml --release` on that build. Release
   encoder (`rs_encode.out_align` to the SI pin of `remainder[119]`).
   On its estimate global route left every hold path at FF at +11.7 ps or
   more, so the extracted wires took at least 9.3 ps from this one; the ECO
-  stage repairs only a negative slack, so it kept the 2.4 ps. Separately, the
+  stage by default repairs only a negative slack, so it kept 2.4 ps. An ECO hold
+  repair under a 6 ps floor lifted every other class to +9.3 ps or more
+  but left this path at +2.42 ps, for a cause not found (run
+  eco-hold-floor). Separately, the
   tree step and the global route stage read the SDC before their parasitic
   estimates, so their repairs pick the port budgets' reference register
   without wires, as the ECO stage did before `fa27c95`; that touches port
