@@ -30,8 +30,9 @@ export CTS_GATE_TRUNK ?= core_clk
 # Shift-mode timing in the flow, with scan_en held at the flip-flops only
 export FLOW_SHIFT_SDC_FILE := $(RTMR_ROOT)/constraints/shift_flow.sdc
 export HOLD_MARGIN_PS := 12
-# The ECO repairs hold under this worst slack, in ps; 0 repairs only a miss
-export ECO_HOLD_FLOOR_PS ?= 0
+# The ECO raises hold slack under this floor, in ps, to the floor
+export ECO_HOLD_FLOOR_PS ?= 6
+export ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 export SETUP_PASSES := 10
 
 # Global and detailed routing
@@ -66,7 +67,7 @@ $(STAMPS)/route.sum: STAGE_INPUTS = $(RTMR_OUT)/7_grt.odb $(BACKEND_DIR)/route.t
 $(STAMPS)/route.sum: STAGE_SETTINGS = $(DRT_END_ITERATION) $(BACKEND_THREADS)
 $(STAMPS)/eco.sum: STAGE_INPUTS = $(RTMR_OUT)/8_route.odb $(BACKEND_DIR)/eco.tcl $(FLOW_DIR)/libraries.tcl \
     $(SDC_FILE) $(SHIFT_SDC_FILE) $(FLOW_SHIFT_SDC_FILE)
-$(STAMPS)/eco.sum: STAGE_SETTINGS = $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(ECO_HOLD_FLOOR_PS) $(SETUP_PASSES) $(DRT_END_ITERATION) $(BACKEND_THREADS)
+$(STAMPS)/eco.sum: STAGE_SETTINGS = $(GRT_ADJUSTMENT) $(HOLD_MARGIN_PS) $(ECO_HOLD_FLOOR_PS) $(ECO_HOLD_BUFFER) $(SETUP_PASSES) $(DRT_END_ITERATION) $(BACKEND_THREADS)
 $(STAMPS)/finish.sum: STAGE_INPUTS = $(RTMR_OUT)/8_1_eco_shift.odb $(BACKEND_DIR)/finish.tcl
 $(STAMPS)/finish.sum: STAGE_SETTINGS = $(GDS_ALLOW_EMPTY)
 $(STAMPS)/views.sum: STAGE_INPUTS = $(RTMR_OUT)/final.odb $(BACKEND_DIR)/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)

@@ -123,19 +123,27 @@ set_propagated_clock [all_clocks]
 report_slack routed
 
 # Decide whether anything needs repair
-# The margins stay those of the earlier stages, so that the ECO does not
-# chase slack that sign-off would not ask for. Hold is repaired when its
-# worst slack falls under ECO_HOLD_FLOOR_PS (0 by default: only a miss).
+# A miss is repaired to the margins of the earlier stages. A hold slack
+# that is met but under ECO_HOLD_FLOOR_PS (0 by default) is raised to the
+# floor only, because a wider repair touches the tight port paths, and
+# their rerouted wires cost setup that the estimate does not show.
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
-set failing 0
+set setup_miss 0
+set hold_miss 0
+set hold_low 0
 foreach corner {slow fast} {
     if {$mode eq "func" && [worst_slack -max -corner $corner] < 0} {
-        set failing 1
+        set setup_miss 1
     }
-    if {[worst_slack -min -corner $corner] < $hold_floor} {
-        set failing 1
+    set hold [worst_slack -min -corner $corner]
+    if {$hold < 0} {
+        set hold_miss 1
+    } elseif {$hold < $hold_floor} {
+        set hold_low 1
     }
 }
+set failing [expr {$setup_miss || $hold_miss || $hold_low}]
+set hold_margin [expr {$setup_miss || $hold_miss ? $::env(HOLD_MARGIN_PS) : $hold_floor}]
 
 if {$failing} {
     # Note each cell's master and place before the repair
@@ -144,15 +152,56 @@ if {$failing} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
 
+    # Note the endpoints under the hold floor on the extracted wires
+    set floor_pins {}
+    if {$hold_floor > 0} {
+        foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_floor \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            lappend floor_pins [get_full_name [$path_end pin]]
+        }
+    }
+    puts "eco: $mode [llength $floor_pins] endpoints under the hold floor of $hold_floor ps at fast"
+
     # Repair on the extracted wires
     set start [clock seconds]
     global_route -start_incremental
     if {$mode eq "func"} {
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_PASSES)
-        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10
+        if {$setup_miss || $hold_miss} {
+            repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes $::env(SETUP_PASSES)
+        }
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
     } else {
-        repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 10 -allow_setup_violations
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -allow_setup_violations
     }
+
+    # Buffer each floor endpoint whose path gained no cell
+    # The repair can leave a path's nets on estimated parasitics in place of
+    # the extracted ones, with more load, so the path reads as repaired with
+    # no new cell on it. Such an endpoint keeps its extracted slack and gets
+    # one buffer in front of its pin.
+    set patched 0
+    foreach pin_name $floor_pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            puts "eco: $mode left port $pin_name to the repair"
+            continue
+        }
+        set path_end [find_timing_paths -path_delay min -corner fast -to $pin]
+        set fresh 0
+        foreach path_pin [[$path_end path] pins] {
+            set cell [sta::sta_to_db_inst [$path_pin instance]]
+            if {$cell ne "NULL" && ![dict exists $before [$cell getName]]} {
+                set fresh 1
+            }
+        }
+        if {!$fresh} {
+            insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin \
+                -buffer_name eco_hold_$patched -net_name eco_hold_net_$patched
+            incr patched
+            puts "eco: $mode buffered $pin_name, whose path gained no cell in the repair"
+        }
+    }
+    puts "eco: $mode $patched floor endpoints buffered by hand"
     detailed_placement
     check_placement -verbose
 
