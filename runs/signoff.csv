@@ -1,19 +1,19 @@
 name,figure,value
 rtmr,bench_lane_block_cycles,16
 rtmr,bench_line_block_cycles,28.71
-rtmr,cell_area_um2,17751.1
+rtmr,cell_area_um2,17751.4
 rtmr,core_area_um2,33884.4
 rtmr,die_area_um2,35527.8
 rtmr,excepted_endpoints,4764
 rtmr,exceptions,13
-rtmr,hold_slack_ns,0.002374
+rtmr,hold_slack_ns,0.007247
 rtmr,max_delays_ns,0.941
 rtmr,period_ns,0.941176
-rtmr,power_mw,94.5596
-rtmr,setup_slack_ns,0.001614
+rtmr,power_mw,94.5599
+rtmr,setup_slack_ns,0.00158
 rtmr,synth_cells,105424
 rtmr,timed_endpoints,82054
-rtmr,wire_length_um,630074
+rtmr,wire_length_um,630078
 rtmr-eco,bench_lane_block_cycles,16
 rtmr-eco,bench_line_block_cycles,28.71
 rtmr-eco,cell_area_um2,18766.2
