@@ -242,13 +242,13 @@ corners loaded the fast view takes the slow clock-to-output. The views'
 constraints leave ``set_driving_cell`` out, so every view assumes an ideal
 transition at the clock ports. ``write_timing_model`` would otherwise count
 the clock port's driving cell into every arc, and your chip timing would
-add its own clock tree's transition a second time. On release 2.0 the
-views' sessions give hold of +27.4 ps at SS, +13.4 ps at TT and +2.4 ps at
-FF inside the block in the functional mode, equal to the sign-off
+add its own clock tree's transition a second time. On release 2.1 the
+views' sessions give hold of +28.9 ps at SS, +16.8 ps at TT and +7.2 ps at
+FF inside the block in the functional mode, within 0.4 ps of the sign-off
 constraints' at each corner, and setup of +11.7 ps at SS, where the
 sign-off constraints, with the driving cell at ``tx_ready2`` and the clock
-ports, give +1.6 ps (run release-2.0, ``make views-timing``). Under the
-views' constraints ``make hold-report`` finds at least +2.4 ps at FF and
-+7.6 ps at TT in both modes. A chip that times the block flat with its
+ports, give +1.6 ps (run release-2.1, ``make views-timing``). Under the
+views' constraints ``make hold-report`` finds at least +7.2 ps at FF and
++16.8 ps at TT in both modes. A chip that times the block flat with its
 own clock tree typically sees a few ps less hold than the block alone.
 

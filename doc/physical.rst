@@ -515,10 +515,10 @@ up that tree. The extra load on its upper levels slows the registers too,
 and the branches that cannot move far enough leave a register skew of about
 68 ps.
 
-Hold is repaired to a margin of 12 ps (``HOLD_MARGIN_PS``) at the tree,
-global-route and ECO stages, in both modes. With a margin of 5 ps the
-routed, extracted block kept only 1.1 ps at FF, because detailed routing
-took about 4 ps off the estimate. The views' constraints, which leave the
+Hold is repaired to a margin of 12 ps (``HOLD_MARGIN_PS``) at the tree
+and global-route stages, and for a miss at the ECO stage, in both modes.
+With a margin of 5 ps the routed, extracted block kept only 1.1 ps at FF,
+because detailed routing took about 4 ps off the estimate. The views' constraints, which leave the
 clock ports' driving cell out, take another 4 ps, and a chip that times the
 block flat with its own clock tree typically sees a few ps less than the
 block alone. The hold buffers stay far under their 8% share of the cell
@@ -530,11 +530,18 @@ Routing and ECO
 Global routing uses M2 to M7 for signals and M5 to M7 for clocks, with
 every layer's capacity reduced by 25%, and repairs setup and hold on the
 routed estimate. Detailed routing runs up to 64 iterations with eight
-threads. The ECO stage (``flow/eco.tcl``) extracts the routed wires, times
-both corners in each mode and, where a slack is negative or the worst
-hold slack is under ``ECO_HOLD_FLOOR_PS`` (0 ps by default), repairs,
-legalizes, removes the wires of every touched net and routes again. The
-routing runs in a session of its own on the saved repair. The detailed
+threads. The ECO stage (``flow/eco.tcl``) extracts the routed wires and
+times both corners in each mode. A negative slack is repaired to the
+margins of the earlier stages. A hold slack that is met but under
+``ECO_HOLD_FLOOR_PS`` (6 ps) is raised to that floor only, because a repair
+to 12 ps at this stage puts hold buffers on the tight transmit port paths,
+and their rerouted wires cost setup that the session's estimate does not
+show (run eco-hold-floor-2). The repair can also read a path as mended on
+an estimate alone, with no new cell on it. The stage therefore follows
+each endpoint that was under the floor, and where its path gained no
+cell, puts one ``BUFx2_ASAP7_75t_R`` (``ECO_HOLD_BUFFER``) in front of the
+pin. It then legalizes, removes the wires of every touched net and routes
+again. The routing runs in a session of its own on the saved repair. The detailed
 router keeps every other wire, and a kept pin whose access points move
 across a router tile edge can stop it with DRT-1231. The make recipe then
 adds that pin's cell to the cells whose nets are routed again and repeats
@@ -546,25 +553,31 @@ database that the stream lacks is added to it (``flow/wires.tcl``,
 ``flow/add_wires.py``).
 
 These are the figures of the routed block on extracted wires, from the
-release run of release 2.0 (run release-2.0), beside the clean build of
-release 1.0 (run signoff-third).
+release runs of release 2.1 (run release-2.1) and release 2.0 (run
+release-2.0), beside the clean build of release 1.0 (run signoff-third).
 
-====================================  ======================  ==================
-Figure                                Release 2.0             Release 1.0
-====================================  ======================  ==================
-Setup WNS, func, SS                   +1.6 ps                 +9.7 ps
-Hold WNS, func, FF                    +2.4 ps                 +6.0 ps
-Hold WNS, shift, FF                   +2.4 ps                 +6.0 ps
-core_clk insertion at SS (mean)       297.7 ps                252.6 ps
-core_clk register skew at SS          59.1 ps                 26.6 ps
-Spread of the six tree means, SS      12.7 ps                 6.4 ps
-Hold buffers                          6,512, 2.67% of area    9,137, 3.55%
-SLVT share                            9.68% of cells          9.07% of cells
-Utilization, routed                   59.0%                   62.0%
-Detailed route                        31 min, 0 violations    80 min, 0
-                                                              violations
-Timing ECO                            nothing to repair       nothing to repair
-====================================  ======================  ==================
+====================================  ====================  ====================  ==================
+Figure                                Release 2.1           Release 2.0           Release 1.0
+====================================  ====================  ====================  ==================
+Setup WNS, func, SS                   +1.6 ps               +1.6 ps               +9.7 ps
+Hold WNS, func, FF                    +7.2 ps               +2.4 ps               +6.0 ps
+Hold WNS, shift, FF                   +7.2 ps               +2.4 ps               +6.0 ps
+core_clk insertion at SS (mean)       297.7 ps              297.7 ps              252.6 ps
+core_clk register skew at SS          59.1 ps               59.1 ps               26.6 ps
+Spread of the six tree means, SS      12.7 ps               12.7 ps               6.4 ps
+Hold buffers                          6,514, 2.68% of area  6,512, 2.67% of area  9,137, 3.55%
+SLVT share                            9.68% of cells        9.68% of cells        9.07% of cells
+Utilization, routed                   59.0%                 59.0%                 62.0%
+Detailed route                        40 min, 0 violations  31 min, 0 violations  80 min, 0
+                                                                                  violations
+Timing ECO                            2 buffers in func, 1  nothing to repair     nothing to repair
+                                      in shift
+====================================  ====================  ====================  ==================
+
+Release 2.1's detailed route ran on another machine than release 2.0's,
+with the same result. Its ECO added two buffers in func mode (one by the
+repair and one by hand) and one in shift mode, and each of its two
+incremental routes took about 20 minutes.
 
 Release 1.1 ECO
 ---------------

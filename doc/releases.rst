@@ -12,6 +12,7 @@ Release  Commit       State
 1.1      ``f5f60ea``  ECO on the routed database of 1.0, not signed off (equiv
                       undecided, a ``tool:`` row)
 2.0      ``2efc9d3``  Signed off: ``SIGNOFF PASS rtmr: 29 passed`` with ``--release``
+2.1      ``4229799``  Signed off: ``SIGNOFF PASS rtmr: 29 passed`` with ``--release``
 =======  ===========  ==============================================================
 
 At ``f5f60ea``, ``make signoff`` rebuilds release 1.0, signs it off, applies
@@ -120,11 +121,55 @@ compares the figures with the record, ended in
 ``SIGNOFF PASS rtmr: 29 passed`` (run record release-2.0). The RTL froze
 from the first full pass.
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``4229799``. It is release 2.0 with a wider timing
+ECO: the ECO stage raises a hold slack that is met but under 6 ps to that
+floor, and buffers by hand an endpoint that its repair mended only on the
+session's estimate (Catboat-RTMR physical design, section Routing and ECO).
+The RTL, the netlist, the placement, the clock tree and the routing up to
+the ECO are those of release 2.0. The ECO added one hold buffer and one
+buffer by hand in func mode and one hold buffer in shift mode (run record
+eco-hold-floor-2).
+
+A clean clone of ``31411fd`` built release 2.0 to GDS and signed it off on
+this machine (run record release-2.0-repeat). That clone then moved to the
+release commit, and ``make signoff`` redid the ECO, the finish, the views
+and the sign-off on the same build folder (commit ``b0d589b``), and
+ended in ``SIGNOFF PASS rtmr: 28 passed`` with 13 of the project's 14
+steps passing; ``block-figures`` fails on the pending starting
+utilization. Its figures went into ``runs/signoff.csv`` (commit
+``4229799``), and on that build ``signoff run signoff/rtmr.toml
+--release`` ended in ``SIGNOFF PASS rtmr: 29 passed`` (run record
+release-2.1).
+
+Every figure of release 2.0 holds for release 2.1 except these, from the
+release run of 2.1 (run record release-2.1):
+
+====================================  ===================  ===================
+Figure                                Release 2.0          Release 2.1
+====================================  ===================  ===================
+Hold, func and shift, FF              +2.4 ps              +7.2 ps
+Hold, func and shift, TT              +13.4 ps             +16.8 ps
+Hold, func and shift, SS              +27.4 and +25.3 ps   +29.2 ps
+Hold under the views' constraints     +2.4 ps at FF        +7.2 ps at FF,
+                                                           +16.8 ps at TT
+Setup, func SS, TT and FF             +1.614, +114.1,      +1.580, +114.2,
+                                      +172.2 ps            +172.5 ps
+Routed cells                          115,431              115,434
+Hold buffers                          6,512, 2.67%         6,514, 2.68%
+====================================  ===================  ===================
+
+The hold-buffer count takes the cells named ``hold<N>`` and leaves out the
+one buffer that the ECO places by hand (``eco_hold_0``).
+
 Targets and results
 -------------------
 
 Release 2.0's figures come from its release run (run record
-release-2.0). Release 1.0's figures come from the build that release 1.0 names: a fresh
+release-2.0). Release 2.1 has the same figures except those in the table
+of section Release 2.1. Release 1.0's figures come from the build that release 1.0 names: a fresh
 clone with an empty ``build/``, built to GDS and the views on commit
 ``f77a1a9``, then moved to commit ``e953aea`` (which changes no flow input)
 for ``make signoff`` (run record rebuild-port-buffers,
@@ -556,8 +601,16 @@ project's steps beside it, and the steps that read its results 7 minutes.
 ``signoff run --release`` on that build took 29 minutes at 14 jobs (run record
 release-2.0).
 
-Open items of release 2.0
--------------------------
+For release 2.1, the clean build of ``31411fd`` took 1 hour 58 minutes to
+its sign-off (run record release-2.0-repeat). On that build the ECO, the
+finish and the views at the release commit took 1 hour 3 minutes, each of
+the ECO's two incremental routes about 20 minutes, and ``make signoff``
+then took 36 minutes for the sign-off run and the project's steps.
+``signoff run --release`` took 29 minutes at 14 jobs (run record
+release-2.1).
+
+Open items of releases 2.0 and 2.1
+----------------------------------
 
 ``signoff/pending`` holds two rows, both the project's own figures:
 
@@ -575,21 +628,18 @@ Open items of release 2.0
   and the tree builder balances them only in steps of a root buffer's
   delay.
 
-Other items open at release 2.0, none a failure of a check:
+Other items open at releases 2.0 and 2.1, none a failure of a check:
 
-- The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
-  1.0, and setup at SS keeps 1.6 ps. The worst hold path is inside lane 0's
-  encoder (``rs_encode.out_align`` to the SI pin of ``remainder[119]``).
-  On its estimate global route left every hold path at FF at +11.7 ps or
-  more, so the extracted wires took at least 9.3 ps from this one; the ECO
-  stage by default repairs only a negative slack, so it kept 2.4 ps. An ECO hold
-  repair under a 6 ps floor lifted every other class to +9.3 ps or more
-  but left this path at +2.42 ps, for a cause not found (run
-  eco-hold-floor). Separately, the
-  tree step and the global route stage read the SDC before their parasitic
-  estimates, so their repairs pick the port budgets' reference register
-  without wires, as the ECO stage did before ``fa27c95``; that touches port
-  paths only. Neither was changed for release 2.0.
+- The hold margin at FF is 7.2 ps in both modes on release 2.1, up from
+  2.4 ps on release 2.0, and setup at SS keeps 1.6 ps. The worst hold path
+  ends at a register file input (lane 1's ``block_align.word_data[54]``),
+  whose model is typical only. The tree step and the global route stage
+  read the SDC before their parasitic estimates, so their repairs pick the
+  port budgets' reference register without wires, as the ECO stage did
+  before ``fa27c95``. That touches port paths only and was not changed.
+- The hold-buffer count of ``make block-figures`` and ``make hold-report``
+  takes the cells named ``hold<N>`` and leaves out the one buffer that the
+  ECO of release 2.1 places by hand (``eco_hold_0``).
 - The helper benches of block align and of the AXI reset count in the
   coverage and mutant groups only and not at a release (Catboat-RTMR
   verification). The figures that count at the release are the design's

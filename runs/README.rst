@@ -63,6 +63,8 @@ Run                       Stage    WNS (ps)  TNS (ps)    Hold      Overflow  DRC
 `release-2.0-repeat`_     signoff  +1.6      0           +2.4                0       19,998      SIGNOFF PASS, new machine
 `eco-hold-floor-2`_       eco      -12.5     -100.7      +9.3                0                   Repair to 12 ps, port setup lost
 `eco-hold-floor-2`_       eco      +1.6      0           +7.2                0                   Repair to the 6 ps floor
+`release-2.1`_            signoff  +1.6      0           +7.2                0       19,999      SIGNOFF PASS, hold floor 6 ps
+`release-2.1`_            release  +1.6      0           +7.2                0       19,999      SIGNOFF PASS, record compared
 ========================  =======  ========  ==========  ========  ========  ======  ==========  ==================================
 
 Areas include the eight register files (2,247 um2). Hold, overflow and DRC
@@ -104,3 +106,4 @@ judged markers of the sampled windows. ``runs/signoff.csv`` is written by
 .. _eco-hold-floor: eco-hold-floor.rst
 .. _release-2.0-repeat: release-2.0-repeat.rst
 .. _eco-hold-floor-2: eco-hold-floor-2.rst
+.. _release-2.1: release-2.1.rst

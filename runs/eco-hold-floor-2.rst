@@ -86,8 +86,8 @@ Hold buffers                       6,512, 2.67%        6,514, 2.68%
 The worst hold path at FF is now lane 1's ``block_align.word_data[54]``
 into its correction buffer's register file, +7.2 ps. The register file's
 model is typical only, so that figure is an estimate. The flow now keeps
-``ECO_HOLD_FLOOR_PS`` at 6 ps, which makes release 2.1 (run record
-release-2.1).
+``ECO_HOLD_FLOOR_PS`` at 6 ps, which makes release 2.1 (run
+`release-2.1`_).
 
 One line of the func log reads ``4 nets touched, 0 wires removed``: the
 nets of the two new buffers had no wire left to remove when the script
@@ -96,3 +96,4 @@ sign-off's routing and LVS groups judge the routed block.
 
 .. _eco-hold-floor: eco-hold-floor.rst
 .. _release-2.0-repeat: release-2.0-repeat.rst
+.. _release-2.1: release-2.1.rst

@@ -15,6 +15,7 @@ error log. It is one flat block in ASAP7, timed at 1.0625 GHz at SS
 
 | Release | Commit | State | Rebuild |
 |---|---|---|---|
+| 2.1 | `4229799` | Release 2.0 with a timing ECO that raises hold at FF from +2.4 to +7.2 ps. Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` ([release-2.1](runs/release-2.1.rst)) | `make signoff` at that commit |
 | 2.0 | `2efc9d3` | Clock gating for power, with release 1.1's register change in the RTL. Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` ([release-2.0](runs/release-2.0.rst)) | `make signoff` at that commit |
 | 1.1 | `f5f60ea` | ECO on the routed database of 1.0. **Not signed off**: `SIGNOFF OPEN rtmr-eco: 28 passed; open: equiv` (a `tool:` row) | `make signoff` at that commit |
 | 1.0 | `3396f35` | Signed off: `SIGNOFF PASS rtmr: 29 passed` with `--release` | `make signoff` at that commit |
@@ -31,27 +32,33 @@ takes no access in a core reset or across an AXI reset
 signed off with their edges aligned at the pins, each pin loaded by one
 buffer next to it. The ECO scripts in `eco/` made release 1.1 at
 `f5f60ea` and are not part of this build or of CI (`doc/eco.rst`).
+Release 2.1 keeps all of release 2.0 up to the routed database. Its
+timing ECO raises every hold slack under 6 ps at FF to that floor, with
+three buffers, and keeps setup at SS at +1.6 ps
+([eco-hold-floor-2](runs/eco-hold-floor-2.rst)).
 `doc/releases.rst` holds the history and the full figures of releases 1.0,
-1.1 and 2.0.
+1.1, 2.0 and 2.1.
 
 ## Targets and results
 
-Release 2.0's figures come from its release run
-([release-2.0](runs/release-2.0.rst)): a clean-checkout `make signoff`,
-then `signoff run signoff/rtmr.toml --release` on that build. Release
-1.0's and 1.1's come from the release run of release 1.1
+Release 2.1's figures come from its release run
+([release-2.1](runs/release-2.1.rst)): `make signoff` and then
+`signoff run signoff/rtmr.toml --release` on the build of a clean
+checkout. Release 2.0 ([release-2.0](runs/release-2.0.rst)) differs only
+in hold (+2.4 ps at FF) and hold buffers (6,512, 2.67%). Release 1.0's and
+1.1's come from the release run of release 1.1
 ([release-1.1](runs/release-1.1.rst)).
 
-| Target | Limit | Release 2.0 | Release 1.1 (ECO block) | Release 1.0 |
+| Target | Limit | Release 2.1 | Release 1.1 (ECO block) | Release 1.0 |
 |---|---|---|---|---|
 | Setup, func and shift, SS, TT and FF | met | +1.6 ps (func SS) | +3.8 ps (func SS) | +8.6 ps (func SS) |
-| Hold, func and shift, SS, TT and FF | met | +2.4 ps (func and shift FF) | +5.3 ps (shift FF) | +4.1 ps (shift FF) |
+| Hold, func and shift, SS, TT and FF | met | +7.2 ps (func and shift FF) | +5.3 ps (shift FF) | +4.1 ps (shift FF) |
 | Workload power at TT | 121 mW or less from 2.0 on | 94.56 mW | 134.9 mW | 134.9 mW |
 | Static IR drop | 2% per rail | 1.34% worst rail | VDD 1.78%, VSS 1.90% | VDD 1.78%, VSS 1.90% |
 | Insertion delay | 350 ps or less | 333.9 ps latest sink, 297.7 ps core_clk mean at SS | 272.8 ps latest sink at SS | 271.3 ps latest sink at SS |
 | Skew within a domain | 80 ps or less | 59.1 ps core_clk registers at SS (plan 50 ps, pending) | 35.5 ps core_clk, all sinks at SS | 35.9 ps core_clk, all sinks at SS |
 | core_clk to axi_clk at the pins | aligned | 0.4 ps at SS, 0.3 at TT, 0.2 at FF | 29.7 ps at SS | not measured |
-| Hold-buffer area | 8% or less | 2.67% | 3.55% | 3.55% |
+| Hold-buffer area | 8% or less | 2.68% | 3.55% | 3.55% |
 | SLVT share | 28% or less | 9.68% | 9.07% | 9.07% |
 | Starting utilization, die outline | 54%, 35,528 um2 | 50.79% (pending), 35,528 um2 | 53.91%, frozen | 53.91%, 35,528 um2 |
 | Correction latency | 24 cycles or less | 20 cycles | 20 cycles | 20 cycles |
@@ -73,19 +80,17 @@ then `signoff run signoff/rtmr.toml --release` on that build. Release
   inside the 80 ps limit, after three tree attempts (`signoff/pending`,
   `register_skew`). The gated branches land later than the ungated
   registers.
-- The hold margin at FF is 2.4 ps in both modes, against 4.1 ps on release
-  1.0, and setup at SS keeps 1.6 ps. The worst hold path is inside lane 0's
-  encoder (`rs_encode.out_align` to the SI pin of `remainder[119]`).
-  On its estimate global route left every hold path at FF at +11.7 ps or
-  more, so the extracted wires took at least 9.3 ps from this one; the ECO
-  stage by default repairs only a negative slack, so it kept 2.4 ps. An ECO hold
-  repair under a 6 ps floor lifted every other class to +9.3 ps or more
-  but left this path at +2.42 ps, for a cause not found (run
-  eco-hold-floor). Separately, the
-  tree step and the global route stage read the SDC before their parasitic
-  estimates, so their repairs pick the port budgets' reference register
-  without wires, as the ECO stage did before `fa27c95`; that touches port
-  paths only. Neither was changed for release 2.0.
+- The hold margin at FF is 7.2 ps in both modes on release 2.1, up from
+  2.4 ps on release 2.0, and setup at SS keeps 1.6 ps. The worst hold path
+  ends at a register file input, whose model is typical only. The ECO
+  stage raises a met hold slack under 6 ps to that floor; a repair to the
+  12 ps margin at that stage cost 26.8 ps of setup on lane 2's transmit
+  port ([eco-hold-floor-2](runs/eco-hold-floor-2.rst)). The tree step and
+  the global route stage read the SDC before their parasitic estimates, so
+  their repairs pick the port budgets' reference register without wires;
+  that touches port paths only and was not changed.
+- The hold-buffer counts take the cells named `hold<N>` and leave out the
+  one buffer that the ECO places by hand (`eco_hold_0`).
 - Release 1.1 is not signed off: the sign-off command's equivalence check
   leaves 21 CRC registers undecided under its fixed conflict limit, and the
   project's own proof (`eco/equiv_check.py` at `f5f60ea`) stands in for it
@@ -126,8 +131,9 @@ The project's own checks on the routed block are `make clock-report`,
 once the sign-off run has ended, `gate-report` (clock gates, gated share
 by domain, enable duty), `power-breakdown` and `views-timing` (the views'
 worst paths beside sign-off's). `make ci` runs the function checks and
-the flow through placement in two lanes side by side; the last CI run, of commit
-`a2e92be`, passed in 725 s.
+the flow through placement in two lanes side by side; `.ci/run` on a clean
+clone of commit `b0d589b`, with an empty `HOME` and the ECO's build beside
+it, passed 10 of 10 steps in 12.6 minutes.
 
 ## Documents
 
