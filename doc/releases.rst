@@ -134,9 +134,9 @@ buffer by hand in func mode and one hold buffer in shift mode (run record
 eco-hold-floor-2).
 
 A clean clone of ``31411fd`` built release 2.0 to GDS and signed it off on
-this machine (run record release-2.0-repeat). That clone then moved to the
-release commit, and ``make signoff`` redid the ECO, the finish, the views
-and the sign-off on the same build folder (commit ``b0d589b``), and
+this machine (run record release-2.0-repeat). That clone then moved to
+commit ``b0d589b``, which sets the floor, and ``make signoff`` redid the
+ECO, the finish, the views and the sign-off on the same build folder. It
 ended in ``SIGNOFF PASS rtmr: 28 passed`` with 13 of the project's 14
 steps passing; ``block-figures`` fails on the pending starting
 utilization. Its figures went into ``runs/signoff.csv`` (commit
